@@ -1,0 +1,57 @@
+# Synthesis, layout, simulation and equivalence tools; the Makefile includes this file
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy sim
+EQUIV := eqcheck
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(SRAMS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: synth eqcheck eqcheck-placed
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) constraints/func.sdc constraints/common.sdc
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) tools/synth.tcl design.json $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)|FLOW-040' $(SYNTH_DIR)/synth.log
+
+# Equivalence with the RTL. The checker refuses paths through the build link and inputs
+# in its own folder, so each job runs in the real folder with its inputs in in/.
+EQUIV_SYNTH := $(BUILD)/eqcheck/synth
+REFERENCE = $(SYNTH) ref --top $(DESIGN) $(foreach lib,$(LIBERTY),--lib $(lib))
+EQUIV_JOB = sed -e 's|@PLATFORM@|$(PLATFORM)|' -e 's|@SRAM_VIEWS@|$(SRAM_VIEWS)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml
+
+eqcheck: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_SYNTH) && mkdir -p $(EQUIV_SYNTH)/in
+	$(REFERENCE) -o $(EQUIV_SYNTH)/in/ref.v --findings $(EQUIV_SYNTH)/ref.findings $(RTL_FILES)
+	cp $(SYNTH_NETLIST) $(EQUIV_SYNTH)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_SYNTH)/in/stages
+	$(EQUIV_JOB) > $(EQUIV_SYNTH)/job.yaml
+	cd $$(readlink -f $(EQUIV_SYNTH)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -5 run.log; exit $$status
+
+# The placed netlist carries the stitched scan chains, whose outputs the RTL ties to 0.
+# They are taken off both sides, and the job holds scan_en at 0.
+PLACED_DEF ?= $(BUILD)/2_1_gpl.def
+EQUIV_PLACED := $(BUILD)/eqcheck/placed
+
+eqcheck-placed: $(SYNTH_NETLIST) $(PLACED_DEF)
+	rm -rf $(EQUIV_PLACED) && mkdir -p $(EQUIV_PLACED)/in
+	$(REFERENCE) --remove-port scan_out -o $(EQUIV_PLACED)/in/ref.v --findings $(EQUIV_PLACED)/ref.findings $(RTL_FILES)
+	DEF=$(PLACED_DEF) NETLIST=$(EQUIV_PLACED)/in/net.v DROP_PORTS=scan_out \
+		$(PNR) -no_init -exit tools/def_netlist.tcl > $(EQUIV_PLACED)/netlist.log 2>&1 || { tail -20 $(EQUIV_PLACED)/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACED)/in/stages
+	$(EQUIV_JOB) > $(EQUIV_PLACED)/job.yaml
+	cd $$(readlink -f $(EQUIV_PLACED)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -5 run.log; exit $$status
