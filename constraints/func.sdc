@@ -66,18 +66,18 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 9.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
-# Scan chains: 0 to 7 on clk, 8 on pclk. Nothing reads them in functional mode, so
-# they keep the tester's quarter period, as in shift.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_clock -max [expr {$::clk_period / 4}] $core_scan_in
-set_input_delay {*}$core_clock -min 0.0 $core_scan_in
-set_output_delay {*}$core_clock -max [expr {$::clk_period / 4}] $core_scan_out
-set_output_delay {*}$core_clock -min 0.0 $core_scan_out
-set_input_delay {*}$apb_clock -max 5.0 [get_ports {scan_in[8]}]
-set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$apb_clock -max 5.0 [get_ports {scan_out[8]}]
-set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
+# Scan ports
+# scan_en is held at 0 here, so scan_in reaches no register and scan_out only repeats a
+# functional register. The specification gives them no budget in this mode, so each is
+# bounded by one core period, and shift mode times them against the tester.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_max_delay -ignore_clock_latency -from $scan_inputs $::clk_period
+# No hold requirement on a port that functional mode never samples
+set_false_path -hold -from $scan_inputs
+set_max_delay -ignore_clock_latency -to $scan_outputs $::clk_period
+# No hold requirement on an output that nobody samples in functional mode
+set_false_path -hold -to $scan_outputs
 if {$::test_inputs_free} {
   set_input_delay {*}$core_clock -max [expr {$::clk_period / 4}] [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
