@@ -1,0 +1,109 @@
+# Placement repair, legalization and placement reports of the icache block
+
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $results/2_1_gpl.odb
+set ::test_inputs_free 1
+read_sdc $::env(SDC_FUNC)
+set_extraction_rules_file $::env(RCX_RULES)
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}
+
+# Electrical repair
+# scan_en reaches every flop and clock gate, and gets its buffer tree here.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair at the slow corner, ideal clocks
+# The repair aims 0.382 ns past the 110 MHz clock, which is what 115 MHz takes off
+# (0.394 ns of period, less 0.012 ns of uncertainty), so the routed base revision
+# leaves the clock-raise ECO as little as possible to do.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.382
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $results/2_place.odb
+write_def $results/2_place.def
+
+# Reports
+proc report_setup {file} {
+  report_worst_slack -max -digits 3 > $file
+  report_tns -digits 3 >> $file
+  set handle [open $file a]
+  puts $handle "\nworst paths (startpoint, endpoint, slack in ns)"
+  foreach path [lrange [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4] {
+    puts $handle [format "%-40s %-60s %7.3f" [get_full_name [$path startpoint]] [get_full_name [$path endpoint]] \
+      [expr {[$path slack] * 1e9}]]
+  }
+  close $handle
+}
+
+estimate_parasitics -placement
+report_setup $reports/2_place_slack_110.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+  > $reports/2_place_paths_110.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_electrical.rpt
+
+# Utilization as the plan counts it: cells and SRAMs over the core
+set block [ord::get_db_block]
+set cell_area 0
+set sram_area 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set handle [open $reports/2_place_utilization.rpt w]
+puts $handle [format "standard cells   %8d  %10.0f um2" $cells $cell_area]
+puts $handle [format "SRAMs                      %10.0f um2" $sram_area]
+puts $handle [format "core                       %10.0f um2" $core_area]
+puts $handle [format "utilization                %10.1f %%" [expr {100 * ($cell_area + $sram_area) / $core_area}]]
+close $handle
+
+# Static drop estimate
+# A toggle rate of 0.2 on every net and SRAM pin gives about the planned power, and
+# the grid is fed over its TopMetal1 pins. Sign-off repeats this on the routed block.
+set_power_activity -global -activity 0.2
+set_power_activity -input -activity 0.2
+report_power > $reports/2_place_power.rpt
+analyze_power_grid -net VDD
+analyze_power_grid -net VSS
+
+# Same placement against the clock-raise period. The port budgets stay in ns.
+set ::clk_period 8.696
+read_sdc $::env(SDC_FUNC)
+set_clock_uncertainty -setup 0.261 [get_clocks clk]
+estimate_parasitics -placement
+report_setup $reports/2_place_slack_115.rpt
+
+# Routing demand from a global route
+# Metal2 and Metal3 carry the cell pins and most short nets, so the route takes a
+# larger share of their tracks off than above, which spares detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion -congestion_report_file $reports/2_place_congestion.rpt -verbose
+
+# Both periods again on the global route's wires, which read slower than placement's
+estimate_parasitics -global_routing
+report_setup $reports/2_place_slack_115_global_route.rpt
+set ::clk_period 9.09
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -global_routing
+report_setup $reports/2_place_slack_110_global_route.rpt
