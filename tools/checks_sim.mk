@@ -1,0 +1,10 @@
+# Simulator and netlist commands of the block's own checks, included by scripts/checks.mk
+
+# The kit's cell models run without their specify blocks, which carry only zero delays
+# and timing checks, and the SRAM models in their functional form. Each command reads
+# its sources and plusargs from the argument file named last.
+SCAN_SIMULATOR = $(SIM) -nospecify +define+FUNCTIONAL --threads $(THREADS) --top scan_shift_tb -f
+FOUR_STATE_SIMULATOR = $(SIM) -nospecify +define+FUNCTIONAL --threads $(THREADS) --top four_state_tb -f
+
+# Verilog of a placed DEF with every port kept, the scan outputs too
+DEF_TO_NETLIST = DROP_PORTS= $(PNR) -no_init -exit tools/def_netlist.tcl
