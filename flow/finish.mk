@@ -1,0 +1,111 @@
+# Layout stages of the icache block after placement: clock trees, routing, final
+# database, hand-off views, GDS, the clock-raise ECO rounds and the layout checks.
+# The Makefile includes this after flow/flow.mk, whose settings it extends.
+
+PYTHON_EXE ?= python3
+ROUTE_THREADS ?= 8
+
+# Both corners: the cells' views of the platform set, the SRAMs' of the kit
+FINISH_ENV := $(LAYOUT_ENV) \
+	FAST_LIBS="$(LAYOUT_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(LAYOUT_SRAMS),$(LAYOUT_SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)" \
+	ROUTE_THREADS=$(ROUTE_THREADS)
+
+CHECK_TOOL := openroad -exit -no_splash -threads $(THREADS)
+SDC_FILES := constraints/func.sdc constraints/common.sdc
+VIEWS := $(BUILD)/6_final_views
+HANDOFF := $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef \
+	$(VIEWS)/icache.lef $(VIEWS)/icache_slow.lib $(VIEWS)/icache_fast.lib \
+	$(VIEWS)/constraints/func.sdc
+
+.PHONY: cts route final views gds check-layout eco
+
+cts: $(BUILD)/3_cts.odb
+route: $(BUILD)/5_fill.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final_layout.png
+gds: $(BUILD)/6_final.gds
+views: $(HANDOFF)
+
+# One stage of the layout tool, with extra settings in $(3). A failed run leaves no
+# database behind.
+define finish_stage
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	@echo "$(2): $(1), log in $(LAYOUT_LOGS)/$(2).log"
+	@$(FINISH_ENV) $(3) $(PNR) -exit $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 || { tail -30 $(LAYOUT_LOGS)/$(2).log; rm -f $@; exit 1; }
+endef
+
+# Clock trees
+$(BUILD)/3_cts.odb: $(BUILD)/2_place.odb flow/cts.tcl $(SDC_FILES)
+	rm -f $@ $(@:.odb=.def)
+	$(call finish_stage,flow/cts.tcl,3_cts)
+	@head -12 $(LAYOUT_REPORTS)/3_cts.rpt
+
+# Global route, detailed route and fill. Global route stops on any overflow, so the
+# detailed router only ever starts from a clean global route.
+$(BUILD)/5_fill.odb: $(BUILD)/3_cts.odb flow/route.tcl $(SDC_FILES)
+	rm -f $@ $(BUILD)/4_1_groute.odb $(BUILD)/4_route.odb
+	$(call finish_stage,flow/route.tcl,4_route)
+	@cat $(LAYOUT_REPORTS)/4_route.rpt
+	@grep -E '^(clk period|worst slack)' $(LAYOUT_REPORTS)/5_fill_slack.rpt
+
+$(BUILD)/4_route.odb $(BUILD)/4_1_groute.odb: $(BUILD)/5_fill.odb ;
+
+# Final database, netlist and parasitics
+$(BUILD)/6_final.odb: $(BUILD)/5_fill.odb flow/finish.tcl
+	rm -f $@
+	$(call finish_stage,flow/finish.tcl,6_final)
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
+# Hand-off views, each in a session of its own
+$(VIEWS)/icache.lef: $(BUILD)/6_final.odb flow/finish.tcl
+	$(call finish_stage,flow/finish.tcl,6_view_abstract,FINISH_VIEW=abstract)
+
+$(VIEWS)/icache_%.lib: $(BUILD)/6_final.odb flow/finish.tcl $(SDC_FILES)
+	$(call finish_stage,flow/finish.tcl,6_view_$*,FINISH_VIEW=$*)
+
+$(VIEWS)/constraints/func.sdc: $(SDC_FILES) constraints/shift.sdc
+	mkdir -p $(dir $@)
+	cp constraints/*.sdc $(dir $@)
+
+# Pictures of the routed block
+$(BUILD)/6_final_layout.png: $(BUILD)/6_final.def flow/picture.tcl
+	@echo "pictures of $<"
+	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(BUILD)/6_final PICTURE_DEMAND=0 \
+		$(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/6_final_picture.log 2>&1
+	test -s $@
+
+# GDS
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $< $@
+
+# Layout checks: clock arrivals on the extracted layout, and nothing above Metal5
+check-layout: $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	$(FINISH_ENV) DEF=$(BUILD)/6_final.def $(CHECK_TOOL) scripts/check_clock_skew.tcl \
+		> $(LAYOUT_REPORTS)/6_clock_skew.rpt 2>&1 || { tail -20 $(LAYOUT_REPORTS)/6_clock_skew.rpt; exit 1; }
+	@grep -E '^(clk|pclk|FAIL|clock skew check)' $(LAYOUT_REPORTS)/6_clock_skew.rpt
+	$(FINISH_ENV) $(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD)/6_final.gds $(BUILD)/6_final.def
+
+# Clock-raise ECO rounds on the routed database, each from the last, at 115 MHz.
+# ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's parasitics of the last round.
+ECO_PERIOD ?= 8.696
+ECO := $(BUILD)/eco
+
+eco: $(ECO)/eco1.odb
+
+$(ECO)/eco1.odb: $(BUILD)/6_final.odb flow/eco.tcl
+	$(call finish_stage,flow/eco.tcl,eco1,ECO_FROM=$< ECO_ROUND=eco1 ECO_PERIOD=$(ECO_PERIOD))
+
+$(ECO)/eco2.odb: $(ECO)/eco1.odb flow/eco.tcl
+	$(call finish_stage,flow/eco.tcl,eco2,ECO_FROM=$< ECO_ROUND=eco2 ECO_PERIOD=$(ECO_PERIOD))
+
+$(ECO)/eco3.odb: $(ECO)/eco2.odb flow/eco.tcl
+	$(call finish_stage,flow/eco.tcl,eco3,ECO_FROM=$< ECO_ROUND=eco3 ECO_PERIOD=$(ECO_PERIOD))
+
+# Final database and GDS of a round: make build/icache/eco/eco1_final.gds
+$(ECO)/%_final.odb: $(ECO)/%.odb flow/finish.tcl
+	$(call finish_stage,flow/finish.tcl,$*_final,FINISH_FROM=$< FINAL=$(ECO)/$*_final)
+
+$(ECO)/%_final.def: $(ECO)/%_final.odb ;
+
+$(ECO)/%_final.gds: $(ECO)/%_final.def flow/gds.py
+	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $< $@

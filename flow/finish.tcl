@@ -1,0 +1,66 @@
+# Final database, netlist, parasitics and hand-off views
+# FINISH_VIEW selects the session: unset for the final database, "abstract" for the LEF
+# abstract, or a corner name (slow, fast) for that corner's Liberty view. FINISH_FROM and
+# FINAL name the routed database and the stem of what is written (an ECO round's too).
+
+set results $::env(RESULTS)
+set source [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "$results/5_fill.odb"}]
+set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "$results/6_final"}]
+set views ${final}_views
+file mkdir $views
+set_thread_count $::env(THREADS)
+set view [expr {[info exists ::env(FINISH_VIEW)] ? $::env(FINISH_VIEW) : ""}]
+
+# Final database and netlist
+if {$view eq ""} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  read_db $source
+  write_db $final.odb
+  write_def $final.def
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $final.v
+
+  # Parasitics
+  # The extraction rules hold one model, so one SPEF serves both corners.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $final.spef
+  exit
+}
+
+# LEF abstract
+if {$view eq "abstract"} {
+  read_db $final.odb
+  write_abstract_lef -bloat_occupied_layers $views/icache.lef
+  exit
+}
+
+# Liberty view of one corner
+# Only this corner's libraries are loaded, because with several the fast view takes the
+# slow clock-to-output and hides hold misses at the top. The SDC is a copy without
+# set_driving_cell, whose port driver would otherwise enter every arc of the model.
+set corner_libs $::env([string toupper $view]_LIBS)
+foreach lib $corner_libs {
+  read_liberty $lib
+}
+read_db $final.odb
+read_spef $final.spef
+
+set sdc_copy $views/sdc_$view
+file mkdir $sdc_copy
+foreach sdc [glob [file dirname $::env(SDC_FUNC)]/*.sdc] {
+  set handle [open $sdc]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set handle [open $sdc_copy/[file tail $sdc] w]
+  puts -nonewline $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+  close $handle
+}
+set ::clock_tree_built 1
+set ::test_inputs_free 0
+source $sdc_copy/[file tail $::env(SDC_FUNC)]
+write_timing_model -library_name icache_$view $views/icache_$view.lib
