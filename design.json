@@ -46,7 +46,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=1",
       "+test=random +seed=1",
-      "+test=backpressure +seed=1",
+      "+test=random +seed=2 +backpressure",
       "+test=btic +seed=1",
       "+test=straddle +seed=1",
       "+test=parity +seed=1",
