@@ -1,0 +1,125 @@
+=============
+Design review
+=============
+
+Before any design work the plan was read by reviewers who had no part in it and had only
+the requirements and the plan. Each of them worked concrete cases through it and looked
+for one kind of failure: ordinary operation, limits, errors and mode changes, or the
+budgets. Their findings R1 to R15 changed the plan, which became the *Instruction cache
+specification*.
+
+A second review read the revised plan in the same way, before the RTL, and found five
+more cases (S1 to S5). Each is now a rule of the specification, and those that show at
+the ports are also in *Instruction cache interface*.
+
+Bench runs are named ``test=NAME``. The status is "fixed in the specification" where the
+fix is written into the specification for the RTL and the bench to follow, "handled"
+where a rule outside the block's logic or a listed limitation covers it, and "open"
+where the fix depends on a measurement not yet made. The status does not say that the
+named run has passed. Run results are kept in the run records.
+
+===== ====================================== ======== ====================================== =============================== ==============
+item  failing case                           severity fix, or reason for none                test or run                     status
+===== ====================================== ======== ====================================== =============================== ==============
+R1    A taken 32-bit ``beq`` at 0x106 was    high     Training carries the branch length     ``test=btic``, taken 32-bit     fixed in the
+      tagged by group 0x100. A BTIC hit                (``redir_branch_compressed``). An     branches in every slot          specification
+      dropped group 0x108, which holds its             entry is tagged by the group and
+      upper half, and the core got half an             slot of the branch's last halfword.
+      instruction.
+R2    Straight code of ``c.addi``, ``c.mv``, high     Align splits the whole group in one    ``test=workload``               fixed in the
+      ``addi`` per group ran at 1.5 per               cycle, the queue takes up to four and  (``hit_ipc_x100`` at least      specification
+      cycle, because align split only two             gives two, and what does not fit       190)
+      per cycle.                                      stays in stage L.
+R3    ``c.beqz`` at 0x100 and ``c.j`` at     high     The first slot at or after the fetch   ``test=btic``, several branches fixed in the
+      0x102, both taken, matched two                  offset whose counter predicts taken    per group, ``test=random``      specification
+      entries, and the one-hot row read the           wins. Allocation never holds one
+      OR of both indices.                             group and slot twice.
+R4    A three-instruction loop whose branch  medium   None. A chained BTIC read needs a tag  ``test=btic`` checks the stream handled (listed
+      lies in the 64 bits that the BTIC               check in the cycle the target word     and counts the redirects        limitation)
+      supplies costs a core redirect on               arrives, about 2 ns over the budget.
+      every pass.
+R5    ``addi`` at 0x13E puts 0xFFF5 at       medium   The phase carries from beat to beat    ``test=straddle``               fixed in the
+      0x140. The fill of line 0x140 took it           and each record keeps the phase it                                     specification
+      as a start and recorded a false                 assumed. Align uses a record only
+      ``c.bnez``.                                     where the walk agrees (see S1).
+R6    A LOCK write's request toggled,        high     Each reset is brought into the other   ``test=reset_core``,            fixed in the
+      ``rst_n`` fell before ``clk`` sampled           domain and clears both toggles and     ``test=reset_apb``,             specification
+      it, the transfer ended with PSLVERR,            both synchronizers. The ``pclk`` copy  ``test=regs``
+      and after release the write was                 of the core reset starts as "in
+      performed. ``presetn`` alone at idle            reset" (refined by S4).
+      created a transfer.
+R7    ``rst_n`` fell alone in mid-burst.     high     The bus matrix port of this master is  ``test=reset_core`` with the    handled
+      After release, the rest of line A's             reset with ``rst_n``, stated in        bench's AXI slave reset with
+      beats filled line B with good parity.           *Integration notes*. AR is never       ``rst_n``
+                                                      withdrawn except by that reset.
+R8    A redirect to the boot address in the  high     ``fetch_ready`` is low while the core  ``test=reset_core``, redirect   fixed in the
+      cycles after ``rst_n`` rose was lost            domain is in reset or leaving it.      in the first cycle of           specification
+      in the reset synchronizer.                      Redirects are taken only while it is   ``fetch_ready``
+                                                      high.
+R9    INVALIDATE during a fill: the valid    high     INVALIDATE clears the BTIC too, and    ``test=invalidate``, model      fixed in the
+      bits cleared, then ``rlast`` set the            cancels an open fill: the burst        check of the refill protocol    specification
+      line valid again. The BTIC kept old             drains, the line stays invalid, the
+      code.                                           fill buffer stops forwarding, and
+                                                      fetch restarts.
+R10   A locked line with a parity error was  medium   A parity refetch refills the failed    ``test=parity``, ERR_INJECT on  fixed in the
+      refetched into another way and stayed           way, locked or not. A set with every   a locked way and with four      specification
+      invalid for good. With all ways                 way locked is served from the fill     ways locked
+      locked the refetch deadlocked.                  buffer. ERR_INJECT makes errors from
+                                                      the ports.
+R11   The core was sized from 0.53 mm2 of    high     Sized from 0.62 mm2 with buffers,      own utilization script at the   open
+      cells before buffering, which gives             tree and hold cells: core 3.35 mm2,    freeze, in CI on the placed
+      54 to 55% at 29,000 cells.                      die about 3,680 x 920 um, fixed at     design
+                                                      RTL freeze from the measured area.
+R12   Nearly all logic sat in the centre     medium   The BTIC array, fetch address and      placement run, congestion map   fixed in the
+      column at 62 to 76% local utilization,          align keep the centre. Tag compare,    and placed timing at the slow   specification
+      and the farthest way-0 bit was 2.0 mm           refill and APB move to the sides.      corner
+      from the centre, not 1.4 mm.                    Paths re-timed at 2 mm.
+R13   The tree met 0.6 ns of skew with the   medium   Every port-path register, SRAMs        sign-off timing at both         fixed in the
+      512-word SRAMs 0.6 ns late, against             included, within 0.4 ns of the mean    corners, own skew script        specification
+      the sign-off limit of 0.5 ns from the           at both corners. The tree is built
+      mean, and the tree is frozen for the            for 115 MHz.
+      ECO.
+R14   "Nearest 29,000" could choose 96 BTIC  medium   ``BTIC_ENTRIES`` stays in 48 to 64,    placement run (cell count after fixed in the
+      entries, or 48 where the area fits.             and 48 only if 64 entries give more    synthesis)                      specification
+                                                      than about 29,650 cells. The
+                                                      64-entry netlist was above it, so
+                                                      48 is taken.
+R15   0.85 ns setup was charged at           low      Setup and hold per pin from the        sign-off timing, worst SRAM     fixed in the
+      ``A_ADDR`` (its hold), and the enable           Liberty. Enable paths added.           enable paths in the run record  specification
+      paths from ``fetch_req``,                       ``instr_ready`` reaches only the
+      ``redir_valid`` and the stall were              queue.
+      missing.
+S1    Halfwords 0x0000, 0x0003, 0x0537,      high     A record is used only when the length  ``test=straddle``,              fixed in the
+      0xA001 in group X, entered at X + 4.            walk from the actual fetch offset,     ``test=random``,                specification
+      The phase agreed, so the recorded               carry included, finds a start at the   ``test=random (seed 2)``
+      ``c.j`` at slot 3 was followed in the           recorded slot. The same walk confirms
+      middle of ``lui``.                              a BTIC hit at its slot.
+S2    INVALIDATE did not cancel a pending    high     INVALIDATE cancels every pending       ``test=invalidate``             fixed in the
+      BTIC allocation, so a group read                allocation, and no group read before                                   specification
+      before it became a new entry and old            it is used for one.
+      code survived.
+S3    The BTIC could capture groups of a     high     An allocation is cancelled when any    ``test=axi_error``              fixed in the
+      failed AXI read and replay them                 captured group carries a fault.                                        specification
+      without their fault bit.
+S4    Resetting one domain changed live      high     The other domain's reset is asserted   ``test=reset_core``,            fixed in the
+      signals of the other domain between             through a synchronizer before it       ``test=reset_apb``              specification
+      its clock edges.                                clears anything there. Request and
+                                                      acknowledge cross one stage more.
+                                                      Held fields have no reset.
+S5    No one was assigned to check the       high     The core compares the next delivered   ``test=btic``, whose core model handled
+      predicted target. A BTIC entry of an            PC with the resolved target of every   checks every predicted target
+      indirect jump delivered the old                 predicted-taken instruction and
+      target's code as taken.                         redirects on a difference.
+===== ====================================== ======== ====================================== =============================== ==============
+
+The cases that the first review did not work are also specified, and the bench has runs
+for them: a redirect while the queue is full (``test=random``), the cache and BTIC
+disabled (``test=regs``, ``test=random``), and AXI errors beyond R7
+(``test=axi_error``). The hit latency is measured by ``test=latency``.
+
+After the reviews, the tag and BTIC SRAM pairs moved from beside the centre of the strip
+to its two ends, because global routing in the placement run overflowed in the channels
+at the inner ends of the pairs (run record "Global route overflow at the pair
+channels"). This lengthens the BTIC target path to 3.2 mm, re-timed in *Instruction
+cache specification*, section Timing budget. The move has not had a review of its own.
+The placement run and sign-off timing are the runs that check it.

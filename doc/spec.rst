@@ -1,0 +1,737 @@
+=================================
+Instruction cache specification
+=================================
+
+The ``icache`` block is the instruction side of one core of the MCU. The core runs
+RV32IMC, so 16-bit and 32-bit instructions mix freely on halfword boundaries. The block
+holds a 16 KB four-way set-associative cache of 64-byte lines whose words carry
+predecode bits, and a branch target instruction cache (BTIC) of 48 to 64 entries, set by
+``BTIC_ENTRIES`` (48 in this revision, see Size). It runs its own fetch sequence, reads
+one 64-bit group per cycle, and hands the core up to two instructions per cycle through
+a four-entry queue. Misses are filled over a 64-bit AXI4 read master, and software
+reaches the control registers over APB3.
+
+The block is hardened flat on IHP SG13G2 with the PDK's single-port SRAMs, closed at 110
+MHz and later raised to 115 MHz by a timing ECO. At about 29,000 cells a partition would
+only add budgets on the paths that are already tight, so there is none.
+
+What the ports and registers show is specified in *Instruction cache interface*, and
+what chip integration must provide is in *Integration notes*. The RTL structure is
+described in *Instruction cache microarchitecture* and, for the wrappers, the predecoder
+and the register crossing, in *Peripheral units of the instruction cache*.
+
+Organisation
+============
+
+An address splits as follows.
+
+======== ============ ================================================
+bits     field        use
+======== ============ ================================================
+[31:12]  tag          compared in four ways
+[11:6]   set          64 sets
+[5:3]    group        one of eight 64-bit groups of a line
+[2:1]    slot         halfword within a group (0 to 3)
+======== ============ ================================================
+
+Four ways of 64 sets of 64 bytes give 16 KB. A group holds four halfwords, so it holds
+between two and four instructions, and a 32-bit instruction can begin in slot 3 and end
+in slot 0 of the next group. Addresses on the core side are halfword addresses ([31:1]).
+
+Units
+=====
+
+=========================== ==============================================================
+module                      function
+=========================== ==============================================================
+``icache_fetch_addr``       next fetch address (redirect, BTIC target, jump in stage L,
+                            refill restart, sequential, replay), fetch address register,
+                            SRAM address and enable drive
+``icache_btic``             entries in flops, 64 comparators, slot priority, replacement,
+                            training, the two BTIC SRAMs
+``icache_tag``              tag compare for four ways, valid bits, pseudo-LRU, way lock
+``icache_way_capture``      one per way, placed at its SRAMs, registers the 96-bit read word
+``icache_way_select``       one-hot way select, BTIC group and fill buffer in place of the
+                            ways, parity check
+``icache_align``            halfword rotation with the carried half instruction, split of
+                            the whole group into up to four instructions
+``icache_queue``            four entries, up to four in and two out per cycle
+``icache_refill``           misses, AXI AR and R, line fill buffer, array writes, parity
+                            refetch, AXI error marking, fill cancel
+``icache_predecode``        length bits, first direct branch and byte parity of each beat
+``icache_apb``              APB3 slave in ``pclk`` with the handshake into ``clk``
+``icache_regs``             control and status registers in ``clk``
+wrappers                    ``icache_sram_*``, ``icache_clock_gate``, ``icache_sync``,
+                            ``icache_reset_sync``
+=========================== ==============================================================
+
+Pipeline
+========
+
+Every read of the arrays goes through five stages.
+
+===== ======= =========================================================================
+cycle stage   work
+===== ======= =========================================================================
+0     F       next fetch address selected, SRAM address and enable pins driven
+1     A       ten cache SRAMs read (four data, four predecode, two tag), tags compared
+              and the hit vector registered, BTIC compare on the fetch address register
+2     S       way select, parity check, BTIC group or fill buffer in place of the ways
+3     L       align and split of the whole group, up to four instructions into the queue
+4     Q       queue head drives ``instr_*`` from flops
+===== ======= =========================================================================
+
+The SRAM read access sets this pipeline. At the slow corner a 512-word macro needs 6.4
+ns and a 64-word one 5.2 ns, which is 70% and 57% of the 9.09 ns period before derating.
+Nothing but a register can follow the read in the same cycle, so stage A ends in the way
+capture flops placed at each SRAM, and way select gets a cycle of its own.
+
+``instr_ready`` reaches only the queue. The stall towards stage F comes from the
+registered queue occupancy, and a group that cannot advance is read again rather than
+held at the SRAM outputs. No port input therefore reaches an SRAM enable through the
+stall logic.
+
+Example of a hit
+----------------
+
+The core redirects to 0x0000_2104 and the line is in way 2. The bytes from 0x2104 are
+``c.li a0, 0`` (0x4501), ``addi a1, a1, 1`` (0x00158593, from 0x2106 to 0x2109) and
+``c.mv a2, a0`` (0x862A at 0x210A).
+
+* Cycle 0. ``redir_valid`` is high with ``redir_addr`` = 0x2104 >> 1. The address
+  mux selects the redirect and drives set 4, group 0 to every cache SRAM with the
+  enables high. The fetch address register takes 0x2104 at the end of the cycle.
+* Cycle 1. The SRAMs are read. Tag 0x00002 matches in way 2 and the hit vector is
+  registered. The BTIC compares group 0x2100 from slot 2 and finds no taken entry, so
+  the sequential address 0x2108 goes to the SRAMs.
+* Cycle 2. Way 2 is selected and its parity is checked.
+* Cycle 3. Align starts at slot 2. ``c.li`` is complete, and the first half of
+  ``addi`` is held as the carry. ``c.li`` enters the queue.
+* Cycle 4. ``instr_valid`` = 2'b01 with ``instr_pc0`` = 0x2104 >> 1. In stage L the
+  carry joins group 0x2108, which completes ``addi`` and splits ``c.mv`` behind it.
+* Cycle 5. ``addi`` and ``c.mv`` are presented in slots 0 and 1.
+
+The hit latency is four cycles from the request or redirect cycle, one under the
+specification's limit of five.
+
+Memories
+========
+
+Each SRAM sits behind a wrapper that ties the BIST inputs off, sets ``A_DLY`` to 1 and
+holds the enable low while ``scan_en`` is high. Read data appear after the clock edge
+that samples the enable and hold until the next read.
+
+================ ================================== ======== ============ ================
+memory           macro                              count    size (um)    address
+================ ================================== ======== ============ ================
+data             RM_IHPSG13_1P_512x64_c2_bm_bist    4        784.48 x     {set, group}
+                                                             191.34
+predecode        RM_IHPSG13_1P_512x32_c2_bm_bist    4        416.64 x     {set, group}
+                                                             191.34
+tag              RM_IHPSG13_1P_64x64_c2_bm_bist     2        784.48 x     set
+                                                             64.36
+BTIC target      RM_IHPSG13_1P_64x64_c2_bm_bist     1        784.48 x     entry index
+                                                             64.36
+BTIC instruction RM_IHPSG13_1P_64x64_c2_bm_bist     1        784.48 x     entry index
+                                                             64.36
+================ ================================== ======== ============ ================
+
+A data word is the 64 bits of one group, halfword 0 in bits [15:0]. The tag SRAM 0 holds
+ways 0 and 1 and the tag SRAM 1 ways 2 and 3, in halves of 32 bits (way 2h + k in bits
+[32k+31:32k] of tag SRAM h). A half holds the tag (address [31:12]) in bits [19:0] and
+its even parity in bit 20, and bits [31:21] are 0. One way is written at a time through
+the bit mask.
+
+The predecode word of a group:
+
+========= ===============================================================================
+bits      field
+========= ===============================================================================
+[3:0]     length bits, bit i set when halfword i has [1:0] = 2'b11
+[4]       branch record valid
+[6:5]     slot of the first halfword of the recorded branch
+[7]       class, 1 for an unconditional jump (``jal``, ``c.j``, ``c.jal``), 0 for a
+          conditional branch
+[19:8]    target bits [12:1]
+[21:20]   target bits [31:13] relative to the group's: 0 same, 1 plus one, 2 minus one
+[22]      start phase assumed, 1 when halfword 0 is the second half of an instruction
+[30:23]   even parity of data byte i in bit 23 + i
+[31]      even parity of bits [30:0]
+========= ===============================================================================
+
+The BTIC target word holds the next fetch address after the BTIC group, the target
+offset (target [2:1]), the length bits of the four halfwords of the BTIC group, the byte
+parity of the BTIC instruction word and the word's own parity. The BTIC instruction word
+holds the 64 bits that start at the target halfword. The exact layout is given in
+*Instruction cache microarchitecture*.
+
+The valid bits (64 sets by 4 ways) and the pseudo-LRU state (3 bits per set) are flops,
+so one cycle clears the whole cache.
+
+BTIC
+====
+
+An entry holds, in flops, the address [31:3] of the group that contains the last
+halfword of its branch, that halfword's slot, a 2-bit counter and a valid bit. That is
+34 bits per entry. Tagging by the last halfword matters for a 32-bit branch that crosses
+a group boundary. A ``beq`` at 0x106 ends in group 0x108, so it is predicted only once
+its second half has been fetched, and group 0x108 is never replaced under it.
+
+Lookup
+------
+
+In stage A the fetch address register is compared with all entries. Several entries can
+match one group. The winner is the first slot at or after the fetch offset whose counter
+predicts taken (counter 2 or 3). Slots before the fetch offset belong to code that this
+pass does not execute and are ignored.
+
+A winner drives the BTIC SRAM row in the same cycle and stops the sequential read. In
+the next cycle the BTIC SRAMs are read in place of the cache SRAMs. The target word
+drives the next fetch address directly, and the instruction word goes on to stage S
+where the sequential group would have been. A taken branch that hits therefore costs no
+cycle. The cycle in which a new entry is written takes both BTIC SRAMs, so its lookup is
+dropped and that group is fetched without a prediction.
+
+Align marks the instruction that ends at the winning slot with ``instr_taken`` and drops
+the rest of the group behind it. The hit is used only when the length walk from the
+actual fetch offset, carry included, ends an instruction at the winning slot. Otherwise
+align drops the BTIC group and the fetch restarts at the following group. This matters
+only for code that is entered at more than one halfword offset, where the last halfword
+of a branch on one path begins a 32-bit instruction on another. Without the check, that
+instruction would be completed with the first halfword at the target.
+
+Training
+--------
+
+The core reports every resolved branch on ``redir_branch_*``. The entry that matches the
+group and slot of the branch's last halfword moves its counter one step towards the
+resolved direction, saturating at 0 and 3. Training runs two cycles behind the port. The
+first cycle registers it, the second finds the last halfword and compares it with every
+entry, and the third writes the counter.
+
+A new entry is allocated only when the branch was taken, a redirect comes in the same
+cycle (a misprediction redirect to ``redir_addr``) and no entry matches. It starts with
+counter 2 (weakly taken) and target ``redir_addr``. Its instruction word, the 64 bits
+from the target halfword, is captured from the fetch that the redirect starts and can
+span two groups. The entry becomes valid once both BTIC words are written, so a lookup
+never sees half an entry. Until then the allocation is pending.
+
+When an entry matches and a redirect comes with ``redir_branch_taken`` = 1, the stored
+target was wrong (an indirect jump to a new target, for example). The entry is
+allocated again. Once the 64 bits at the new target are captured, both words, the tag
+and counter 2 are written over it in one cycle. Until then it keeps predicting with its
+old words. Invalidating it at once would let a short loop miss its own branch on every
+pass, because the loop's lookup can fall in the cycle of the rewrite. Training with
+``redir_valid`` low only moves counters.
+
+A pending allocation is cancelled in these cases:
+
+* INVALIDATE is written. No group read before the invalidate is used for an
+  allocation, so old code cannot survive it in the BTIC.
+* A captured group carries a fault, so instructions from a failed AXI read are never
+  replayed without their fault bit.
+* Another redirect comes before the entry is written. It may start an allocation of
+  its own.
+* The fetch leaves the target's path before the second group of a target that is not
+  group-aligned has passed stage S.
+* CTRL.BTIC_EN is cleared.
+
+Replacement
+-----------
+
+Allocation never holds one group and slot in two entries, because a new entry is taken
+only when no entry matches, and a re-allocation reuses the matching one. The victim is
+the lowest invalid entry if there is one, otherwise the entry named by a round-robin
+pointer, which advances on every allocation of a new entry. With ``BTIC_ENTRIES`` below
+64 only that many entries exist.
+
+A parity error in either BTIC word, found in stage S, invalidates the entry and is
+counted like any other parity error, with the line of the entry's target in ERR_ADDR.
+The fetch goes on along the not-taken path, from the halfword after the branch. The
+branch itself has already gone to align with ``instr_taken`` set, so the instruction
+after it is then at ``pc`` + L instead of the target, and the core's target check sorts
+it out.
+
+Predecode
+=========
+
+The refill unit runs every AXI beat through ``icache_predecode`` on its way to the
+arrays. The predecoder sets a length bit for every halfword whose bits [1:0] are 2'b11.
+These bits do not depend on where instructions start, so align can find the starts of
+any fetch from them and the carry.
+
+It also records the first direct branch or jump that begins in the group, walking the
+starts from an assumed phase: its slot, class, target bits [12:1] and an increment code
+for the upper target bits. A branch whose target lies outside the 8 KB regions of the
+group and its two neighbours is not recorded, and a 32-bit branch that begins in slot 3
+is not recorded because its immediate lies in the next group.
+
+The phase is the one thing the predecoder cannot see in a group. It carries from beat to
+beat within a burst, starting from the carry of the fetch that missed, and each record
+keeps the phase it assumed. At the wrap from group 7 to group 0 the phase of group 0 is
+not known and 0 is assumed.
+
+Jumps in stage L
+----------------
+
+In stage L the fetch follows every unconditional direct jump (``jal``, ``c.j``,
+``c.jal``) that the walk finds. It goes on at the jump's target, and the jump is
+delivered with ``instr_taken`` set. The groups behind it in stages A and S are dropped
+and its target is read in the same cycle, so a followed jump costs at most two cycles of
+fetch, against none for a BTIC hit. Conditional branches are predicted only by the BTIC.
+
+The target comes from the predecode record where there is one. Otherwise align decodes
+the jump itself, which covers a jump whose target is too far for the record, a second
+jump in the group and a jump inside a BTIC group. Align adds each halfword's offset in
+parallel with the walk, which then only selects the first jump that starts, so the
+adders stay off the path to the SRAM address. A record also lets a jump in the group
+that waits behind the one being split be followed as soon as the walk of the first group
+gives its carry, which hides most of the two cycles.
+
+A record is used only when the length walk from the actual fetch offset, carry included,
+finds an instruction start at the recorded slot. The rule covers more than a wrong
+phase. Take a group X holding the halfwords 0x0000, 0x0003, 0x0537 and 0xA001. Walked
+from slot 0 it holds ``c.unimp``, a 32-bit load at slot 1 and ``c.j`` (0xA001) at slot
+3, and the predecoder records the ``c.j``. A fetch that enters at X + 4 starts at slot
+2, where 0x0537 begins the ``lui`` 0xA0010537 and 0xA001 is its upper half. The recorded
+phase agrees with the fetch, yet slot 3 is not a start on this path, so the record is
+ignored and ``lui`` is delivered whole. The decoding in align uses the same walk, so it
+does not find the ``c.j`` either.
+
+When a group has both a jump and a BTIC hit, the one that ends first is taken. A jump is
+also followed when the BTIC hit of its group fails the walk.
+
+Refill
+======
+
+A miss in stage S, with ``fetch_req`` high, starts a refill when the refill is idle,
+with no burst open, no array write of the previous line left and no parity refetch
+waiting. Otherwise the group is read again until it can start. A redirect in the same
+cycle discards the group, and no fill starts from it. Only one burst is outstanding. The
+refill requests the line critical group first as a WRAP burst of 8 beats of 8 bytes
+(``axi_araddr`` is the address of the missed group). ``axi_arvalid`` stays high with a
+stable address until ``axi_arready``, and ``axi_rready`` is high while the burst is
+outstanding.
+
+Each beat is registered at the port, because AXI data arrive late in the cycle, then
+predecoded and written into the line fill buffer in the next cycle. Fetch does not wait
+for the end of the line. The groups reach stage S from the fill buffer as they arrive,
+so the missed group is delivered soon after its beat. The fill buffer keeps forwarding
+its line after the burst, until the next refill starts. An invalidate stops it at once,
+and so does a redirect once the line has faulted, so that the next fetch of a faulted
+line requests it again.
+
+From the fill buffer the groups are written into the victim way's data and predecode
+SRAMs in arrival order, each in a cycle without a fetch read. A write that had to wait
+takes the next cycle from the sequential fetch, so a fetch that reads every cycle cannot
+hold the line back for long. A redirect, a jump target or a replay is never delayed by a
+write. The first write also writes the tag and clears the victim's valid bit, so the
+victim's old line can still hit until then. The eighth write sets the valid bit, one or
+more cycles after ``rlast``, provided no beat failed. Setting it at ``rlast`` would let
+a read at that edge hit the old word of the last group.
+
+The victim is an invalid unlocked way if there is one, otherwise the way that the
+pseudo-LRU names among the unlocked ways. A hit or a fill makes its way the most
+recently used.
+
+With ``fetch_req`` low no new array read or refill starts, and the queue still drains. A
+refill that is already open completes.
+
+Invalidate and fill cancel
+--------------------------
+
+A write of 1 to INVALIDATE clears every cache valid bit and every BTIC valid bit in one
+``clk`` cycle, and cancels any pending BTIC allocation. When a fill is open it is
+cancelled as well, even before its AR has been accepted. AR stays up, the burst drains
+with ``axi_rready`` high, the line is not set valid, the fill buffer stops forwarding,
+and fetch restarts at the current address once the burst has drained. STATUS.INVAL_BUSY
+is 1 until then. The invalidate also stops the array writes of a fill whose burst has
+already ended, wins over a last array write in the same cycle, and drops a waiting
+parity refetch.
+
+Without a cancel, the last beat of a line requested before the invalidate would set it
+valid after the invalidate had been acknowledged, and old code could be fetched again.
+Groups read before the invalidate can still be delivered. They never complete a BTIC
+allocation, and the core discards them with the redirect that follows its ``fence.i``.
+
+Parity refetch
+--------------
+
+Stage S checks the byte parity of the data word, the parity of the predecode word and
+the parity of the hitting tag. The stored tag parity bits are registered with the hit
+vector, so only the compare sits behind the tag SRAM output, and the parity of the
+hitting way is checked in stage S against that of the address tag. On an error the group
+is dropped, the line is invalidated at once and refetched into the same way, locked or
+not, and fetch restarts at the dropped group once the refetch has brought it in. The
+refetch waits in a one-entry register while another burst is open, so a redirect cannot
+lose it, and it goes before any other miss. A further parity error while one waits only
+drops its group, which is read again when the first refetch is done and then gets its
+own. An invalidate drops a waiting refetch. STATUS.PARITY_ERR is set, ERR_ADDR takes the
+line address and ERR_COUNT counts up. The instruction stream shows nothing but the
+delay.
+
+Refilling the same way matters for a locked way. A victim chosen by pseudo-LRU would
+leave a locked line invalid for good, and with every way locked there would be no victim
+at all.
+
+ERR_INJECT inverts a parity bit in the next array write of the chosen kind, so the whole
+mechanism can be exercised from the ports. The data, predecode and tag injections go
+into the first write of the next line fill, which is its critical group and its tag: bit
+23 of the predecode word (parity of data byte 0), bit 31 of the predecode word, or the
+tag parity. The BTIC injection goes into the parity of the next BTIC target word
+written.
+
+Way lock
+--------
+
+A way whose LOCK bit is set is never chosen as a refill victim, even when it is invalid,
+except by a parity refetch of its own line. A miss whose set has every way locked is
+served from the fill buffer and writes nothing into the arrays.
+
+Cache and BTIC disable
+----------------------
+
+With CTRL.CACHE_EN = 0, the reset value, no lookup hits and every miss is served from
+the fill buffer without writing the arrays. The fill buffer keeps its line after the
+burst, so straight code in one line needs one burst. A miss writes the arrays only if
+its own lookup ran with the cache enabled, because a lookup that ran disabled cannot
+tell whether the line is already in a way. The valid bits keep their state. Software
+that changes code while the cache is disabled must write INVALIDATE before it sets
+CACHE_EN again.
+
+With CTRL.BTIC_EN = 0 there is no BTIC lookup and no allocation, and the entries keep
+their state. Direct jumps are followed in stage L in both settings.
+
+AXI errors
+----------
+
+An SLVERR or DECERR response on any beat marks the whole line faulted in the fill buffer
+and sets STATUS.AXI_ERR. No beat from the failed one on is written to the arrays, and
+the line never becomes valid, so nothing of it is ever read from them. Groups forwarded
+before the failing beat arrived go on without a fault. From then on the first
+instruction delivered from the line has ``instr_fault`` set and data 0, and nothing more
+is delivered until the next redirect. A pending BTIC allocation that captures a faulted
+group is cancelled.
+
+Protocol models
+---------------
+
+The refill protocol and the fetch pipeline that reads its tag and valid state are
+model-checked in Murphi (``make model``, outside CI). The rules above on victims, array
+writes, the valid bit, forwarding, invalidate, parity refetch and faults are the ones
+the models hold. The models, what they leave out, their counterexamples and the bench
+runs that repeat them are given in *Protocol models*.
+
+Clocks
+======
+
+``clk`` is the core clock, 110 MHz (9.09 ns) for the base revision and 115 MHz
+(8.696 ns) after the clock-raise ECO. ``pclk`` is the APB clock, 50 MHz (20 ns) and
+asynchronous to ``clk``. In scan shift both run at 25 MHz (40 ns).
+
+The ``clk`` tree serves about 4,800 flops, 12 SRAM clock pins and about 100 clock gates
+from its root at the middle of the south edge. Skew along the strip stays within 0.6 ns.
+Every register on a port path, SRAMs included, is held within 0.4 ns of the mean arrival
+at both corners, which leaves 0.1 ns against the sign-off limit of 0.5 ns. The tree is
+frozen for the ECO, so it is built for 115 MHz from the start. ``pclk`` has a small tree
+at the west end.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``icache_clock_gate``, opened by
+``scan_en`` during shift.
+
+The only crossing is the APB handshake. The ``pclk`` side toggles a request, the
+``clk`` side performs the access and toggles an acknowledge, and each toggle crosses
+through three flops. Address, write data and read data are held stable while the
+toggles differ and cross as qualified signals, so they need no synchronizer and no
+reset.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. Each is released into its own
+domain through ``icache_reset_sync`` after two edges of that domain's clock. Each reset
+is also brought into the other domain through a two-flop synchronizer, and there it
+clears only the handshake toggles and their synchronizers. The copy is asserted through
+the synchronizer, never directly, so a reset of one domain never changes a signal of a
+running domain between its clock edges. The toggles cross through one flop more than the
+reset copies, so a toggle that a reset sends arrives after that reset's copy has cleared
+the receiving side. The ``pclk`` side's copy of the core reset starts as "in reset", and
+after ``presetn`` the APB slave holds a transfer with ``apb_pready`` low until that copy
+is valid, two ``pclk`` edges later, so that the first transfer is not refused while the
+core runs.
+
+A reset of the core domain alone (``rst_n``) clears the pipeline, queue, refill,
+every valid bit, the pseudo-LRU state, the BTIC entries and the registers. The SRAM
+contents are kept but invalid. While it lasts ``fetch_ready``, ``instr_valid``,
+``axi_arvalid`` and ``axi_rready`` are low, and an APB transfer completes with
+``apb_pslverr`` and no effect. After release the block is idle until a redirect gives
+it an address. The bus matrix port of this master must be reset with ``rst_n``, because
+the block cannot track a burst across the reset.
+
+A reset of the APB domain alone (``presetn``) clears the APB slave and, through its
+copy, the ``clk`` side of the handshake. Fetching goes on and the registers in ``clk``
+keep their values.
+
+Minimum lengths
+---------------
+
+``rst_n`` must be low for at least 8 ``clk`` cycles (73 ns). The ``pclk`` side's copy
+of it must be asserted before ``rst_n`` rises, so that the ``pclk`` side has cleared its
+toggle and rejected any transfer in flight. The copy takes at most 3 ``pclk`` cycles
+(60 ns): up to one period until the first edge and one for each of the two flops. At
+110 MHz, 8 cycles are 72.7 ns, and at 115 MHz 69.6 ns, so both cover the 60 ns. The
+core domain's own flops clear at the assertion, and its two-stage release needs no
+length.
+
+``presetn`` must be low for at least 4 ``pclk`` cycles (80 ns). The ``clk`` side's copy
+of it takes at most 3 ``clk`` cycles (27.3 ns at 110 MHz) to assert. The 80 ns cover
+that for any ``clk`` down to 37.5 MHz, which keeps the rule valid while the chip runs
+the core clock slow.
+
+Test
+====
+
+The block is full scan with nine chains: eight balanced chains on ``clk`` (about 600
+flops each from 4,800) and one on ``pclk``. No chain crosses clocks, and no chain ends
+on the first flop of a synchronizer. The chains are stitched by location after a first
+placement, so ``scan_in`` is unread and ``scan_out`` tied to 0 in the RTL.
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz.
+``scan_en`` holds every SRAM disabled and opens every clock gate. ``test_mode`` makes
+both resets reach their flops directly, bypassing the reset synchronizers, and keeps
+the copies of the other domain's reset, which are scan flops, out of the handshake
+reset. The resets thus stay controllable from the ports in capture. The SRAMs are not
+covered by scan, and their BIST ports are tied off.
+
+Floorplan
+=========
+
+The outline is fixed at RTL freeze for 52% utilization, counted as the standard cells of
+the scan-inserted netlist plus the macros, over the core area.
+
+================================= ==============================================
+item                              area
+================================= ==============================================
+4 data SRAMs                      4 x 784.48 x 191.34 um = 0.600 mm\ :sup:`2`
+4 predecode SRAMs                 4 x 416.64 x 191.34 um = 0.319 mm\ :sup:`2`
+4 64-word SRAMs                   4 x 784.48 x 64.36 um = 0.202 mm\ :sup:`2`
+standard cells, 29,000            0.62 mm\ :sup:`2` with scan, clock tree and hold cells
+total                             1.741 mm\ :sup:`2`
+core at 52%                       3.35 mm\ :sup:`2`
+================================= ==============================================
+
+At 4:1 the core would be sqrt(4 x 3.35) = 3.66 mm wide and 0.915 mm tall, inside a die
+of about 3,680 x 920 um. The block has no power ring, because its supply pins are the
+TopMetal1 stripes, so the margin between die and core only has to hold the pins and
+their first tracks. We inset the core by 21 sites (10.08 um) on the east and west and by
+one row (3.78 um) on the north and south, which keeps sites and rows in step with the
+die origin. That gives 7,624 sites by 241 rows, a core of 3,659.52 x 910.98 um (3.334
+mm\ :sup:`2`) and 52.2% at the planned cell area. The cell area that the placed design
+really has is measured by our own utilization script, and the outline is set from it at
+RTL freeze.
+
+==================================== ==========================================================
+region                               content
+==================================== ==========================================================
+north row, R0, pins facing south     way 0 data and predecode at the west end, way 2 predecode
+                                     and data at the east end, data outermost
+south row, MX, pins facing north     way 1 at the west end, way 3 at the east end
+north window at the centre           refill control, fill buffer, predecode, AXI registers
+south window at the centre           align, queue, clock root
+strip between the rows               way capture flops along each SRAM pin edge, way buses to
+                                     the select stage at the centre
+strip, centre                        BTIC entry array and fetch address unit
+strip, west end, 40 um from the      tag SRAM pair back to back, tag compare, valid and LRU
+core edge                            flops, APB, registers and synchronizers
+strip, east end, 40 um from the      BTIC SRAM pair back to back, target array facing south
+core edge
+==================================== ==========================================================
+
+A way's data and predecode SRAMs with the 4.8 um gap between them are 1,206 um wide.
+With a 10 um halo around every SRAM, the windows between the ways of a row are about
+1,227 um wide. The strip between the rows is 910.98 - 2 x 191.34 = 528 um, and 527 um
+once the north row sits on a row boundary. The farthest way-0 bit is about 1.83 mm along
+and 0.2 mm across from the select stage, which gives the 2.0 mm used in the timing
+budget.
+
+The BTIC entry array (about 0.25 mm\ :sup:`2`) is the largest unit and the only one on
+the one-cycle match loop, so the centre of the strip belongs to it, the fetch address
+unit and align. The tag and BTIC SRAM pairs sit at the two ends of the strip, which
+leaves the strip open for logic from one pair to the other. With the pairs beside the
+centre, under the windows, the logic that the windows could not hold had to go beside
+the pairs, and its buses, the way buses and the write data all passed the channels at
+the inner ends of the pairs, where global routing in the placement run overflowed. The
+40 um left at the core edge carries the few nets that join the two halves of a pair. The
+price is a longer BTIC target path, which the timing budget below takes at 3.2 mm.
+
+Pins are spread evenly over the part of their edge that faces logic: the windows on the
+north and south, and on the west the strip above and below the tag pair, half of the
+west pins on each side.
+
+======= ======================================================= ======= ======== ===========
+edge    ports                                                   signals layer    pitch
+======= ======================================================= ======= ======== ===========
+south   ``fetch_*``, ``redir_*``, ``instr_*``, ``clk`` at the   202     Metal2   5.76 um
+        centre
+north   ``axi_*``                                               123     Metal2   9.60 um
+west    ``apb_*``, ``pclk``, ``rst_n``, ``presetn``,            104     Metal3   3.36 um
+        ``scan_*``, ``test_mode``
+======= ======================================================= ======= ======== ===========
+
+The pitch is the edge length over the pin count, rounded down to whole tracks (0.48 um
+on Metal2, 0.42 um on Metal3). For the south edge that is 1,227 / 202 = 6.07 um, which
+rounds down to 12 tracks. On the west, each half of 52 pins has about 178 um, 3.42 um a
+pin, which rounds down to 8 tracks.
+
+Routing
+-------
+
+Signals use Metal2 to Metal5, with Metal1 for pin access only. The SRAMs block Metal1 to
+Metal4 and Metal5 runs east to west, so no route crosses a macro from north to south,
+and every north-south route uses the windows or the gaps between macros.
+
+Power grid
+----------
+
+========================== ======== ============ ===========================================
+layer                      width    pitch        use
+========================== ======== ============ ===========================================
+Metal1                     0.44 um  every row    standard cell rails
+Metal5                     2 um     pair every   over every SRAM, crossing its Metal4 supply
+                                    15.12 um     pins
+TopMetal1                  4 um     pair every   north to south over the whole block, the
+                                    75.6 um      block's supply pins
+========================== ======== ============ ===========================================
+
+Nothing is drawn on TopMetal2, which belongs to the chip. The TopMetal1 stripes stay
+under 5 um wide, so the wide-metal spacing rule does not apply to them.
+
+The grid is sized for every SRAM read in every cycle at 110 MHz. The SRAMs take 4 x 68.9
++ 4 x 36.0 + 4 x 39.1 pJ per cycle, 63 mW, and the cells about 30 mW, so 79 mA flow in
+all at 1.2 V. About 48 TopMetal1 pairs carry 1.6 mA each over 4.7 ohm along the 900 um
+height, which drops 1 mV when the chip feeds both ends and 3.8 mV from one end. Rails,
+via stacks and the Metal5 stripes over the SRAMs add under 1 mV each, so the estimate is
+under 6 mV (0.5%) per rail. The static IR drop limit is 3% per rail (36 mV), and the
+measured figure comes from the sign-off run.
+
+Timing budget
+=============
+
+The budgets are taken at the slow corner with a 5% late derate on cells and wires, setup
+uncertainty of 3% of the period (0.273 ns at 110 MHz, 0.261 ns at 115 MHz), and a
+launch-to-capture clock offset of up to 0.4 ns across the strip (0.2 ns within one
+SRAM's capture flops). The SRAM access times are 6.4 ns and 5.2 ns before derating, 6.72
+ns and 5.46 ns after it. ``A_ADDR`` has a negative setup, and the positive setups (0.44
+to 0.97 ns) are on ``A_MEN`` and ``A_WEN``, so 0.97 ns is charged on every enable path.
+
+============================================ ================================================ ============
+path                                         estimate (ns)                                    slack at 110
+                                                                                              / 115 MHz
+============================================ ================================================ ============
+data SRAM to way capture flop                6.72 access + 0.1 setup + 0.27 + 0.2 offset      1.80 / 1.42
+                                             = 7.29
+BTIC target SRAM at the east end, next       5.46 + 0.3 mux + 1.6 route + 0 setup + 0.27      1.06 / 0.68
+address mux, 3.2 mm to the farthest SRAM     + 0.4 = 8.03
+address pin
+fetch address register, 64 comparators,      4.4 + 1.2 broadcast + 0.97 setup + 0.27 + 0.4    1.85 / 1.47
+slot priority, to the BTIC SRAM row and the  = 7.24
+cache SRAM enables
+``redir_valid`` or ``fetch_req`` to the      3.9 input + 0.5 + 1.2 + 0.97 + 0.27 + 0.4        1.85 / 1.47
+farthest SRAM enable                         = 7.24
+way capture flops across 2 mm to the select  about 2.5                                        over 6
+register
+============================================ ================================================ ============
+
+Routes are counted at 0.5 ns per mm of buffered wire. The slack at 115 MHz is the one at
+110 MHz less 0.394 ns of period plus 0.012 ns of uncertainty. The BTIC target path is
+the tightest. It runs 3.2 mm from the BTIC pair at the east end of the strip, through
+the fetch address mux and the refill's write address mux (0.3 ns together), to the
+address pins of the way-0 SRAMs at the west end, and keeps 0.68 ns at 115 MHz. The match
+path is one cycle by requirement, because a stage there would cost a bubble on every
+taken branch.
+
+The port budgets stay the same in ns at both clocks. What they leave inside the block,
+from the clock pin, is the period less the external budget and the uncertainty.
+
+================================== ============ ==============================================
+ports                              external     inside the block at 110 / 115 MHz
+================================== ============ ==============================================
+``fetch_*``, ``redir_*``,          3.9 ns in    4.92 / 4.54 ns
+``instr_ready``
+``instr_*``, ``fetch_ready``       3.5 ns out   5.32 / 4.94 ns, from queue head flops
+``axi_*``                          4.3 ns each  4.52 / 4.14 ns, from and to flops in the north
+                                                window
+``apb_*`` (``pclk``)               9.0 ns each  10.4 ns
+================================== ============ ==============================================
+
+``A_ADDR`` has a hold requirement of up to 0.85 ns. It is met with delay on the short
+paths into the address mux, not at the SRAM pins, where it would slow the BTIC target
+path.
+
+The paths between ``clk`` and ``pclk`` have no timing relation. They are bounded to one
+``clk`` period, so the held address and data have settled long before the toggle that
+qualifies them arrives, three flops later. The resets are bounded the same way.
+
+The figures above are estimates from the plan. The placed and signed-off slack of each
+path comes from the placement run and sign-off timing, recorded in the run records.
+
+Clock raise
+-----------
+
+After netlist freeze the RTL, macros, pins and clock tree are frozen. The ECO rounds on
+the routed 110 MHz database may resize, buffer and move standard cells, up to 3% of the
+instances in total (about 870 of 29,000). Each round is proved equivalent to the frozen
+RTL and timed at 115 MHz with the same port budgets in ns.
+
+Size
+====
+
+================================= ====== ============ ==========================================
+unit                              flops  other cells  flops derived from
+================================= ====== ============ ==========================================
+BTIC, 64 entries                  2,200  3,000        64 x (29 tag + 2 slot + 2 counter + 1 valid)
+fetch address, tag, valid, LRU    620    2,100        256 valid + 192 LRU + address registers
+way capture, select, parity       480    800          4 x 96 capture + select register
+align and queue                   360    3,200        4 x (32 + 31 + 2) queue + stage L state
+refill, fill buffer, predecode,   930    2,700        8 x (64 + 32) fill buffer + AXI registers
+AXI
+APB, registers, synchronizers     250    500
+total                             4,840  12,300
+================================= ====== ============ ==========================================
+
+Synthesis adds buffers and ties, and the flow adds scan, the clock tree and hold cells,
+which was planned to bring the count near 29,000 and the area to about 0.62 mm\
+:sup:`2`. The first netlist is counted at 64 entries. ``BTIC_ENTRIES`` stays within 48
+to 64 and is set to whichever end comes nearer 29,000 cells. Each 16 entries are about
+1,300 cells, so 48 is taken only if 64 entries give more than about 29,650 cells. The
+64-entry netlist came out well above that (run record "Global route overflow at the pair
+channels"), so ``BTIC_ENTRIES`` is 48. The 48-entry netlist has not been counted or
+placed yet. If it stays far from 29,000, the planned size and the outline are corrected
+here at RTL freeze. The design is never padded or cut to meet the plan.
+
+Known limitations
+=================
+
+* A taken conditional branch inside the 64 bits that the BTIC supplies is never looked
+  up, so every pass through it costs a core redirect. Direct jumps in those 64 bits are
+  decoded and followed in stage L. A loop of three instructions at T whose
+  branch lies in those 64 bits pays this on every iteration. A chained BTIC read would
+  need a tag check of the second entry in the cycle the target word arrives, about
+  2 ns over the budget.
+* A BTIC entry trained by an indirect jump holds that jump's last target. A hit
+  delivers the old target's instructions with ``instr_taken`` set, so the core must
+  compare the next delivered PC with the resolved next PC and redirect on a difference.
+  The same check catches a hit on an instruction that is not a branch on the current
+  path, and the fall-through after a parity error in the BTIC words.
+* A jump followed in stage L costs up to two cycles of fetch. The queue hides them only
+  when it holds enough instructions. A jump without a record (the predecoder records
+  only the first branch of a group, only within the neighbouring 8 KB regions, and
+  never a 32-bit branch that begins in slot 3) is followed only once its own group is
+  split.
+* Only one burst is outstanding and there is no prefetch, so straight code that leaves
+  a line misses at its end. The array writes of a fill take up to every other cycle
+  from a sequential fetch that hits on other lines.
+* Parity covers the SRAM contents only. The valid bits, pseudo-LRU, BTIC entries,
+  queue and fill buffer are flops without protection, and byte parity finds single
+  errors per byte, not double ones.
+* The SRAMs have no BIST at this level, and scan does not cover them.
