@@ -20,10 +20,12 @@ stage (cycle)    work                                             registers at t
 F (0)            next fetch address mux, cache SRAM address and   fetch address register, next
                  enable, sequential address incremented           address register
 A (1)            data, predecode and tag SRAMs read; tags         way capture (4 x 96 bits), hit
-                 compared; BTIC compared on the fetch address     vector, tag parity flag, BTIC
-                 register, a winner reads the BTIC SRAMs          hit and slot
+                 compared; BTIC compared on the fetch address     vector, stored tag parity bits,
+                 register, a winner reads the BTIC SRAMs          address tag parity, BTIC hit
+                                                                  and slot
 S (2)            way select or fill buffer group or BTIC group,   L0 or L1
-                 parity check, miss, replay and refill decisions
+                 data, predecode and tag parity checks, miss,
+                 replay and refill decisions
 L (3)            walk, split into up to four instructions, BTIC   queue entries, L0 start pointer,
                  and jump decisions                               carry
 Q (4)            queue entries 0 and 1 drive ``instr_*``
@@ -87,9 +89,10 @@ A and S, and decides what happens to the group in S (see Stalls, replays and flu
 BTIC (``icache_btic``)
 ----------------------
 
-Each entry holds a valid bit, the group [31:3] of its branch's last halfword, that halfword's
-slot and a 2-bit counter (34 flops). Tag and slot change only when the entry is written, so
-they sit behind one clock gate per entry; the valid bit and the counter are plain flops.
+The BTIC has 48 entries (``BTIC_ENTRIES``, which may be set from 48 to 64). Each entry holds
+a valid bit, the group [31:3] of its branch's last halfword, that halfword's slot and a
+2-bit counter (34 flops). Tag and slot change only when the entry is written, so they sit
+behind one clock gate per entry; the valid bit and the counter are plain flops.
 
 The lookup compares all entries with the fetch address register in stage A. For each slot
 k, an entry matches when it is valid, its counter is 2 or 3, its tag equals the group and
@@ -105,19 +108,33 @@ Training runs behind the port:
 ===== ==============================================================================
 cycle work
 ===== ==============================================================================
-T0    ``redir_branch_*`` registered. A taken training with a redirect arms the capture
-      of the new entry's 64 bits.
-T1    The last halfword is the branch PC plus one halfword for a 32-bit branch. Its
-      group and slot are compared with every entry, and the victim is chosen.
-T2    A matching entry moves its counter one step. A taken training with a redirect
-      keeps the matching entry's index or takes the victim.
+T0    ``redir_branch_*`` registered, with the branch's group and the next group, the
+      slot of the last halfword (the branch PC plus one halfword for a 32-bit branch)
+      and a flag for a 32-bit branch that starts in slot 3, whose last halfword lies
+      in the next group. A taken training with a redirect arms the capture of the new
+      entry's 64 bits.
+T1    The flag picks the group of the last halfword. Group and slot are compared with
+      every entry, the matches are registered one bit per entry, and the victim is
+      chosen.
+T2    The match bits are encoded into an index. A matching entry moves its counter one
+      step. A taken training with a redirect keeps the matching entry's index or takes
+      the victim.
 ===== ==============================================================================
 
-The victim is the lowest invalid entry, otherwise the entry named by a round-robin pointer,
-which advances on every allocation of a new entry and wraps at ``BTIC_ENTRIES`` - 1. An entry allocated again keeps predicting
-with its old words until the new ones are written over them in one cycle. Invalidating it at
-T2 would let a short loop miss its own branch on every pass, because its lookup can fall in
-the cycle of the rewrite.
+The training compare used to hold the increment, the comparators and an encoder in one
+cycle, about 26 gate levels behind a broadcast to every entry. We moved the increment to T0
+and the encoder to T2, and each comparator is an XOR with an OR tree, so T1 is one
+multiplexer, the broadcast and about eight gate levels. The group increment of the capture
+(the group after the target) is formed from the registered target for the same reason,
+instead of from ``redir_addr`` at the port.
+
+The victim is the lowest invalid entry, found as eight groups of eight, otherwise the entry
+named by a round-robin pointer, which advances on every allocation of a new entry and wraps
+at ``BTIC_ENTRIES`` - 1. The BTIC SRAMs keep 64 rows, so with 48 entries rows 48 to 63 are
+never written or read. An entry allocated again keeps predicting with its old words until
+the new ones are written over them in one cycle. Invalidating it at T2 would let a short
+loop miss its own branch on every pass, because its lookup can fall in the cycle of the
+rewrite.
 
 The capture of a new entry watches the groups that pass stage S after the redirect. It takes
 halfwords ``offset`` to 3 of the target group and, when the offset is not 0, halfwords 0 to
@@ -147,10 +164,13 @@ Tag (``icache_tag``)
 --------------------
 
 Both tag SRAMs are read with the data. In stage A the four tags are compared with the fetch
-address register and ANDed with the valid bits and CTRL.CACHE_EN, and the hit vector is
-registered. For a tag that matches, its stored parity must equal the parity of the address
-tag. We compute that parity from the register early in the cycle, so the compare stays the
-only logic behind the SRAM output.
+address register (an XOR and an OR tree per way) and ANDed with the valid bits and
+CTRL.CACHE_EN, and the hit vector is registered. The tag SRAM is the slowest output on this
+path (5.4 ns at the slow corner), so nothing else follows it in stage A. The four
+stored parity bits are registered beside the hit vector, with the parity of the address tag
+taken from the fetch address register. In stage S the parity bit of the hitting way must
+equal the address parity, and a difference is a tag parity error. The data and predecode
+parity are checked in the same stage.
 
 The valid bits (64 x 4) and the pseudo-LRU state (64 x 3) are flops. The LRU bit 0 points at
 the pair to replace (0 for ways 0 and 1), bit 1 at the way in the first pair and bit 2 at the
@@ -165,10 +185,11 @@ Way capture and way select
 
 ``icache_way_capture`` registers the 64-bit data word and 32-bit predecode word of one way
 behind one clock gate, at the SRAM pins. ``icache_way_select`` selects the hitting way with
-an AND-OR, or else the fill buffer group, or the BTIC group when stage S holds one. It checks
-the byte parity and the word parity of the predecode word of a way hit, the tag parity flag,
-and both BTIC words. It also forms the target of a recorded jump from the group address and
-the increment code, so L gets a complete address.
+an AND-OR, or else the fill buffer group, or the BTIC group when stage S holds one. It
+checks the byte parity and the word parity of the predecode word of a way hit, takes the tag
+parity check of the hitting way from the tag unit, and checks both BTIC words. It also forms
+the target of a recorded jump from the group address and the increment code, so L gets a
+complete address.
 
 Align (``icache_align``)
 ------------------------
@@ -212,18 +233,45 @@ Queue (``icache_queue``)
 Four entries of data, PC, taken and fault flags, shifted towards entry 0. Entries 0 and 1
 drive slots 0 and 1 of the port from flops. In a cycle with ``instr_ready`` high,
 ``min(count, 2)`` entries leave, and align's offer fills up to four places behind the ones
-that stay. ``instr_ready`` is an input of this module only. The number of instructions it
-takes goes back to align, where it moves the L0 start pointer and decides whether S can move
-into L; the resulting replay request is registered before it reaches the fetch address.
+that stay. The number of instructions that the queue takes goes back to align, where it
+moves the L0 start pointer and decides whether S can move into L. A group that cannot move
+is replayed through the next address register, so ``instr_ready`` reaches no SRAM pin in the
+same cycle.
+
+This is a deviation from the *Instruction cache specification*, whose pipeline lets
+``instr_ready`` reach only the queue. We let it reach the queue count and the L0 start
+pointer in the same cycle because a queue that only counts registered room drains L0 a
+cycle late after every stall. A cycle model of the pipeline gives 1.55 instructions per
+cycle on the workload loop in that case, under the goal of 1.90. The cost is the path from
+``instr_ready`` (3.9 ns after the clock) to the align and queue registers, which keeps more
+than 1 ns of slack at 115 MHz (see Timing).
 
 Refill (``icache_refill``)
 --------------------------
 
 The refill runs one WRAP burst of eight beats from the critical group. The fill buffer holds
 the eight data groups, their predecode words, a ready bit per group, the line address and a
-fault bit. Each beat goes through ``icache_predecode``. The phase of the first beat is the
-align carry when the missed group starts at offset 0, and each later beat takes the phase of
-the beat before it, except group 0 after the wrap, which takes 0.
+fault bit.
+
+AXI read data arrive 4.3 ns after the clock, which leaves too little of the cycle for the
+predecoder (about 3.1 ns and 24 gate levels). Every beat is therefore registered at the
+port first (data, the error bit of ``axi_rresp``, ``axi_rlast``, and a valid bit set by
+``axi_rvalid`` and ``axi_rready``) and goes through ``icache_predecode`` in the next cycle, on
+its way into the fill buffer. The refill sees each beat one cycle after its handshake, so
+the last beat still sits in the register when the burst is over at the port. ``axi_rready``
+falls in that cycle and the refill goes idle after it.
+
+====== ==========================================================================
+cycle  what happens to one beat
+====== ==========================================================================
+0      ``axi_rvalid`` and ``axi_rready`` high, the beat is registered
+1      predecode, fill buffer group and ready bit written, error reported
+2      stage F can read the group from the fill buffer (a waiting fetch issues)
+====== ==========================================================================
+
+The phase of the first beat is the align carry when the missed group starts at offset 0,
+and each later beat takes the phase of the beat before it, except group 0 after the wrap,
+which takes 0.
 
 The groups are written into the victim way in arrival order, one per cycle, in cycles
 without a cache read. A write that had to wait takes the next cycle from the fetch, so a
@@ -290,6 +338,23 @@ INVALIDATE                   valid bits, BTIC valid bits, pending BTIC allocatio
                              waiting fetch retries after its last beat
 ============================ ============================================================
 
+Events at the same edge
+-----------------------
+
+These follow the rules of the protocol models (see *Protocol models*).
+
+* INVALIDATE and the setting of a valid bit at the same edge: INVALIDATE wins. The last
+  array write of a fill and the write of a new BTIC entry are both held back by it, and the
+  clear takes priority in the valid flops, so the line or entry stays invalid.
+* A parity error on the old line of the fill's victim way, after the fill's first array
+  write: only that valid bit is cleared. The tag SRAM is written by the fill alone, so the
+  new tag stands, and the parity refetch that waits takes the way back later.
+* A redirect in the same cycle as a miss or a parity error in stage S: the group is
+  dropped, and no fill or refetch starts from it (the request is gated by the stage
+  flush).
+* A redirect away from a faulted line stops the forwarding only. The buffer stays
+  allocated until the burst has ended.
+
 Example: a BTIC hit
 -------------------
 
@@ -314,11 +379,12 @@ Example: a miss
 ---------------
 
 The redirect to 0x2348 misses in every way. In stage S the group is dropped, the fetch waits,
-and the refill issues AR for 0x2348. The first beat (group 1) is predecoded into the fill
-buffer. In the next cycle the waiting fetch sees the group ready and reads it again; stage S
-now takes it from the fill buffer, and it reaches the port four cycles after that read. The
-following groups come from the fill buffer as their beats arrive, and each beat is written
-into the victim way in a cycle that the fetch leaves free.
+and the refill issues AR for 0x2348. The first beat (group 1) is registered at the port and
+predecoded into the fill buffer in the next cycle. In the cycle after that the waiting fetch
+sees the group ready and reads it again. Stage S now takes it from the fill buffer, and it
+reaches the port four cycles after that read. The following groups come from the fill
+buffer as their beats arrive, and each beat is written into the victim way in a cycle that
+the fetch leaves free.
 
 Notes for verification
 ======================
@@ -343,29 +409,73 @@ Notes for verification
   the testbench rewrites must be invalidated even if it was never executed.
 * While a filled line still has groups to write, every other fetch read yields to a write,
   so fetch from the fill buffer runs at half rate during a fill.
+* A beat reaches the fill buffer one cycle after its handshake. ``axi_rready`` falls one
+  cycle after the ``axi_rlast`` handshake, and STATUS.AXI_ERR and the end of INVAL_BUSY
+  follow the beat by one cycle as well.
 
 Sizes
 =====
 
-Synthesis for area only, without timing constraints, with the technology LEF for the wire
-loads and 64 BTIC entries. Each unit was also synthesized on its own, which counts its
-SRAMs, clock gates and the logic it shares with its neighbours.
+Counts from the project's synthesis (slow corner, clock of 9.09 ns). The BTIC takes 48
+entries because 64 entries gave 29,878 cells, more than the planned 29,000 by over half the
+cost of 16 entries (about 1,300 cells).
 
-==================== ========= ========
-unit                 registers cells
-==================== ========= ========
-BTIC, two SRAMs      2,572     12,029
-align                330       5,864
-tag, valid, LRU      453       3,721
-refill               853       2,898
-queue                263       1,634
-way select           0         977
-fetch address        104       828
-way capture, 4 x     96        98
-registers and APB    162       607
-whole block          5,126     28,843
-==================== ========= ========
+============================================ ======== =========
+design                                       cells    registers
+============================================ ======== =========
+64 entries, before the changes for 115 MHz   29,878   5,127
+48 entries, before the changes for 115 MHz   26,766   4,583
+48 entries                                   27,362   4,695
+48 entries, synthesized for 8.696 ns         27,557   4,695
+============================================ ======== =========
 
-The block has 83 clock gates: 64 BTIC entries, 8 fill buffer groups, 4 way captures, the
-BTIC capture, 4 queue entries, L0 and L1. Two 64-way comparators (the lookup and the
-training compare) make up about 4,500 cells of the BTIC.
+Registers by unit at 48 entries:
+
+==================== =========
+unit                 registers
+==================== =========
+BTIC                 2,070
+refill               921
+tag, valid, LRU      458
+way capture, 4 ways  384
+align                330
+queue                263
+registers and APB    162
+fetch address        104
+fetch ready, reset   3
+==================== =========
+
+The block has 68 clock gates: 48 BTIC entries, 8 fill buffer groups, the R channel register,
+4 way captures, the BTIC capture, 4 queue entries, L0 and L1.
+
+Timing
+======
+
+Static timing of the synthesized netlist at the slow corner with the functional
+constraints, ideal clocks and no wires. The table gives the slack in ns at 115 MHz
+(8.696 ns) and 110 MHz (9.09 ns), before these changes (64 entries) and now (48 entries),
+both synthesized at 9.09 ns.
+
+========================================================= =============== ===============
+path                                                      before          now
+========================================================= =============== ===============
+``axi_rdata`` to the fill buffer predecode word           0.27 / 0.65     \-
+``axi_rdata`` to the R channel register                   \-              3.79 / 4.17
+R channel register to the fill buffer predecode word      \-              2.53 / 2.91
+training compare to the match (T1)                        2.95 / 3.33     5.05 / 5.43
+``redir_branch_pc`` to the T0 registers                   4.13 / 4.52     0.46 / 0.84
+``redir_addr`` to the capture registers                   0.80 / 1.18     3.99 / 4.38
+tag SRAM to the hit vector                                1.87 / 2.25     1.87 / 2.25
+tag SRAM to the tag parity flag (now the parity bits)     1.60 / 1.98     2.82 / 3.21
+BTIC target SRAM to the next address register             0.88 / 1.26     0.82 / 1.20
+BTIC target SRAM to the cache SRAM address pins           1.08 / 1.47     0.72 / 1.11
+``redir_valid`` to the cache SRAM address pins            0.94 / 1.33     1.05 / 1.44
+``instr_ready`` to any register                           1.18 / 1.56     1.12 / 1.50
+========================================================= =============== ===============
+
+The tag SRAM output (5.4 ns) is followed by four gates to the hit vector. The netlist
+leaves large fan-outs unbuffered, and both paths to the cache SRAM address pins spend most
+of their time in the one gate that drives ten address pins. After a fan-out repair without
+placement they keep 1.97 / 2.36 ns. The ``redir_branch_pc`` path now holds the group
+increment, which synthesis builds only as fast as its own clock asks. With the netlist
+synthesized for 8.696 ns it keeps 0.78 ns at 115 MHz.

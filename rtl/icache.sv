@@ -1,6 +1,6 @@
 // Instruction cache with BTIC, top level
 module icache #(
-  parameter int BTIC_ENTRIES = 64
+  parameter int BTIC_ENTRIES = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,

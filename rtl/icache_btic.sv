@@ -66,7 +66,7 @@ module icache_btic #(
     for (int e = 0; e < ENTRIES; e++) begin
       logic equal;
 
-      equal = entry_valid[e] & entry_counter[e][1] & (entry_tag[e] == lookup_address[31:3]);
+      equal = entry_valid[e] & entry_counter[e][1] & ~|(entry_tag[e] ^ lookup_address[31:3]);
       for (int k = 0; k < 4; k++) begin
         if (equal && entry_slot[e] == 2'(k) && 2'(k) >= lookup_address[2:1]) begin
           slot_hit[k] = 1'b1;
@@ -186,12 +186,16 @@ module icache_btic #(
     group_row <= read_row_done;
   end
 
-  // Training, first cycle: the port
+  // Training, first cycle: the port. The branch's group and the next one are both
+  // registered, so the compare in the next cycle starts after a single multiplexer.
   logic        train1_valid;
   logic        train1_allocate;
   logic        train1_taken;
-  logic        train1_compressed;
-  logic [31:1] train1_pc;
+  logic        train1_carry;
+  logic [31:3] train1_pc_group;
+  logic [31:3] train1_next_group;
+  logic [1:0]  train1_slot;
+  logic [31:3] train1_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,44 +209,62 @@ module icache_btic #(
 
   always_ff @(posedge clk) begin
     if (train_valid) begin
-      train1_pc <= train_pc;
-      train1_compressed <= train_compressed;
+      train1_carry <= ~train_compressed & (train_pc[2:1] == 2'd3);
+      train1_pc_group <= train_pc[31:3];
+      train1_next_group <= train_pc[31:3] + 29'd1;
+      train1_slot <= train_pc[2:1] + {1'b0, ~train_compressed};
       train1_taken <= train_taken;
     end
   end
 
-  // Training, second cycle: last halfword, compare, victim
-  logic [31:1]        train_last;
+  // Training, second cycle: last halfword's group, compare and victim. The match is
+  // registered one-hot and encoded in the third cycle, so the encoder stays off the compare.
+  assign train1_group = train1_carry ? train1_next_group : train1_pc_group;
+
   logic [ENTRIES-1:0] train_match;
-  logic [5:0]         train_match_index;
+  logic [63:0]        free;
   logic [5:0]         free_index;
-  logic               free_found;
   logic [5:0]         round_robin;
 
-  assign train_last = train1_pc + {30'd0, ~train1_compressed};
-
   always_comb begin
-    train_match_index = 6'd0;
-    free_index = 6'd0;
-    free_found = 1'b0;
+    free = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      train_match[e] = entry_valid[e] & (entry_tag[e] == train_last[31:3]) & (entry_slot[e] == train_last[2:1]);
-      if (train_match[e]) begin
-        train_match_index = train_match_index | 6'(e);
-      end
-    end
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
-        free_index = 6'(e);
-        free_found = 1'b1;
-      end
+      train_match[e] = entry_valid[e] & ~|(entry_tag[e] ^ train1_group) & (entry_slot[e] == train1_slot);
+      free[e] = ~entry_valid[e];
     end
   end
+
+  // Lowest free entry, as eight groups of eight
+  logic [7:0]      free_group;
+  logic [7:0][2:0] free_low;
+  logic [2:0]      free_group_index;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      free_group[g] = |free[8*g +: 8];
+      free_low[g] = lowest(free[8*g +: 8]);
+    end
+    free_group_index = lowest(free_group);
+    free_index = {free_group_index, free_low[free_group_index]};
+  end
+
+  function automatic logic [2:0] lowest(input logic [7:0] bits);
+    logic [2:0] index;
+
+    index = 3'd7;
+    for (int i = 6; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
 
   logic               train2_valid;
   logic               train2_allocate;
   logic               train2_taken;
   logic               train2_any;
+  logic [ENTRIES-1:0] train2_match;
   logic [5:0]         train2_match_index;
   logic [5:0]         train2_victim;
   logic [31:3]        train2_tag;
@@ -261,11 +283,22 @@ module icache_btic #(
   always_ff @(posedge clk) begin
     if (train1_valid) begin
       train2_taken <= train1_taken;
-      train2_any <= |train_match;
-      train2_match_index <= train_match_index;
-      train2_victim <= free_found ? free_index : round_robin;
-      train2_tag <= train_last[31:3];
-      train2_slot <= train_last[2:1];
+      train2_match <= train_match;
+      train2_victim <= (|free_group) ? free_index : round_robin;
+      train2_tag <= train1_group;
+      train2_slot <= train1_slot;
+    end
+  end
+
+  // Allocation never holds one group and slot twice, so the match is one-hot and its index
+  // is an OR of the matching entries' indices.
+  always_comb begin
+    train2_any = |train2_match;
+    train2_match_index = 6'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (train2_match[e]) begin
+        train2_match_index = train2_match_index | 6'(e);
+      end
     end
   end
 
@@ -311,6 +344,7 @@ module icache_btic #(
   logic        first_group;
   logic        second_group;
 
+  assign capture_next_group = capture_target[31:3] + 29'd1;
   assign offset = capture_target[2:1];
   assign first_group = capture_valid & (capture_group == capture_target[31:3]);
   assign second_group = capture_valid & (capture_group == capture_next_group);
@@ -360,7 +394,6 @@ module icache_btic #(
   always_ff @(posedge clk) begin
     if (redirect) begin
       capture_target <= redirect_address;
-      capture_next_group <= redirect_address[31:3] + 29'd1;
     end
 
     if (capture_state == CAPTURE_FIRST && first_group) begin
@@ -388,7 +421,7 @@ module icache_btic #(
     logic entry_clock;
 
     assign written = write_now & (allocate_index == 6'(e));
-    assign counted = apply_counter & (train2_match_index == 6'(e));
+    assign counted = apply_counter & train2_match[e];
     assign cleared = invalidate | (parity_error & (group_row == 6'(e)));
 
     icache_clock_gate u_gate (

@@ -1,9 +1,9 @@
-// Refill: one AXI burst at a time, critical group first. Each beat is predecoded and kept in
-// the line fill buffer, which serves stage S as the beats arrive. The groups are written into
-// the victim way in arrival order, each in a cycle without a fetch read. The tag goes with the
-// first write and the valid bit with the last one, when no beat has failed. An invalidate
-// cancels an open fill: the burst drains with rready high, the fill buffer stops forwarding
-// and nothing more is written.
+// Refill: one AXI burst at a time, critical group first. Each beat is registered at the port,
+// predecoded in the next cycle and kept in the line fill buffer, which serves stage S as the
+// beats arrive. The groups are written into the victim way in arrival order, each in a cycle
+// without a fetch read. The tag goes with the first write and the valid bit with the last
+// one, when no beat has failed. An invalidate cancels an open fill: the burst drains with
+// rready high, the fill buffer stops forwarding and nothing more is written.
 module icache_refill (
   input  logic        clk,
   input  logic        rst_n,
@@ -115,23 +115,51 @@ module icache_refill (
     end
   end
 
+  // R channel register. AXI input data arrive late in the cycle, so the predecoder works on
+  // the registered beat, and the refill sees every beat one cycle after its handshake.
+  logic        beat_taken;
+  logic [63:0] beat_data;
+  logic        beat_error;
+  logic        beat_last;
+  logic        beat_clock;
+  logic        handshake;
+
+  assign handshake = axi_rvalid & axi_rready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_taken <= 1'b0;
+    end else begin
+      beat_taken <= handshake;
+    end
+  end
+
+  icache_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (handshake),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data <= axi_rdata;
+    beat_error <= axi_rresp[1];
+    beat_last <= axi_rlast;
+  end
+
   // Beats
-  logic       beat_taken;
-  logic [2:0] beat_group;
-  logic       beat_error;
-  logic       phase_in;
-  logic       phase_out;
+  logic [2:0]  beat_group;
+  logic        phase_in;
+  logic        phase_out;
   logic [31:0] beat_predecode;
 
-  assign beat_taken = (state == REFILL_DATA) & axi_rvalid;
   assign beat_group = critical + beat;
-  assign beat_error = axi_rresp[1];
 
   // The wrap from group 7 to group 0 leaves the line, whose phase we do not know.
   assign phase_in = (beat != 3'd0 && beat_group == 3'd0) ? 1'b0 : phase;
 
   icache_predecode u_predecode (
-    .group_data     (axi_rdata),
+    .group_data     (beat_data),
     .group_address  ({fill_line, beat_group}),
     .phase_in       (phase_in),
     .predecode_word (beat_predecode),
@@ -174,7 +202,7 @@ module icache_refill (
             if (beat_error) begin
               fill_fault <= 1'b1;
             end
-            if (axi_rlast) begin
+            if (beat_last) begin
               state <= REFILL_IDLE;
             end
           end
@@ -228,7 +256,7 @@ module icache_refill (
     logic [31:0] predecode;
 
     always_ff @(posedge gated_clk) begin
-      data <= axi_rdata;
+      data <= beat_data;
       predecode <= beat_predecode;
     end
 
@@ -309,6 +337,7 @@ module icache_refill (
   assign axi_arburst = 2'b10;
   assign axi_arcache = 4'b0010;
   assign axi_arprot = 3'b100;
-  assign axi_rready = state == REFILL_DATA;
+  // The last beat waits one cycle in the register, and rready falls with it.
+  assign axi_rready = (state == REFILL_DATA) & ~(beat_taken & beat_last);
 
 endmodule

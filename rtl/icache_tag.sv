@@ -1,7 +1,7 @@
 // Tag compare, valid bits, pseudo-LRU and victim choice. The four tags are compared in stage
-// A on the fetch address register and the hit vector is registered for stage S. For a tag
-// that matches, the stored parity must equal the parity of the address tag, which we take
-// from the register early in the cycle instead of from the late SRAM output.
+// A on the fetch address register and the hit vector is registered for stage S. The stored
+// tag parity bits are registered beside it and checked in stage S against the parity of the
+// address tag, so only the compare sits behind the slow tag SRAM output.
 module icache_tag (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,19 +42,15 @@ module icache_tag (
   // Compare
   logic [20:0] stored [4];
   logic [3:0]  match;
-  logic [3:0]  parity_mismatch;
-  logic        address_parity;
 
   assign stored[0] = tag_word0[20:0];
   assign stored[1] = tag_word0[52:32];
   assign stored[2] = tag_word1[20:0];
   assign stored[3] = tag_word1[52:32];
-  assign address_parity = ^address[31:12];
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      match[w] = lookup & cache_enable & valid[address[11:6]][w] & (stored[w][19:0] == address[31:12]);
-      parity_mismatch[w] = stored[w][20] ^ address_parity;
+      match[w] = lookup & cache_enable & valid[address[11:6]][w] & ~|(stored[w][19:0] ^ address[31:12]);
     end
   end
 
@@ -63,14 +59,25 @@ module icache_tag (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit <= 4'd0;
-      tag_parity_error <= 1'b0;
       hit_enabled <= 1'b0;
     end else begin
       hit <= match;
-      tag_parity_error <= |(match & parity_mismatch);
       hit_enabled <= cache_enable;
     end
   end
+
+  // Tag parity, checked in stage S on the hitting way
+  logic [3:0] stored_parity;
+  logic       address_parity;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      stored_parity[w] <= stored[w][20];
+    end
+    address_parity <= ^address[31:12];
+  end
+
+  assign tag_parity_error = |(hit & (stored_parity ^ {4{address_parity}}));
 
   // Victim: an invalid unlocked way, else the pseudo-LRU walk over the unlocked ways
   logic [3:0] candidate;
