@@ -158,18 +158,21 @@ foreach {way y orientation west} {0 north R0 1 1 south MX 1 2 north R0 0 3 south
 }
 
 # Tag and BTIC pairs
-# Both pairs sit back to back in the middle of the strip, the upper one MX with its
-# pins north and the lower one R0 with its pins south. They stand 420 um either side of
-# the centre line, so the centre column (840 um by the strip, about 0.43 mm2) holds the
-# BTIC entry array and the fetch address unit at about 70 % density.
-set centre_x [expr {($core_llx + $core_urx) / 2}]
-set centre_offset 420.0
+# Both pairs sit back to back halfway up the strip, the upper one MX with its
+# pins north and the lower one R0 with its pins south. The tag pair takes the west end
+# of the strip and the BTIC pair the east end, so the strip is open for the logic from
+# one pair to the other. With the pairs reaching into the windows, the logic that the
+# windows could not hold went beside the pairs, and its buses, the way buses and the
+# write data all had to pass the channels at the inner ends of the pairs, which
+# overflowed in global routing. The 40 um left at the core edge carries the few nets
+# that join the two sides of a pair at the strip end.
 set strip_bottom [expr {$south_y + $big_height}]
 set strip_top $north_y
 set pair_bottom [expr {$core_lly + round((($strip_bottom + $strip_top) / 2 - $small_height - $core_lly) / $row_height) * $row_height}]
 set pair_top [expr {$pair_bottom + ceil($small_height / $row_height) * $row_height}]
-set tag_x [snap [expr {$centre_x - $centre_offset - $small_width}] $site_width]
-set btic_x [snap [expr {$centre_x + $centre_offset}] $site_width]
+set end_channel 40.0
+set tag_x [snap [expr {$core_llx + $end_channel}] $site_width]
+set btic_x [snap [expr {$core_urx - $end_channel - $small_width}] $site_width floor]
 place_sram [lindex $tag_srams 0] $tag_x $pair_top MX
 place_sram [lindex $tag_srams 1] $tag_x $pair_bottom R0
 place_sram $btic_upper $btic_x $pair_top MX
@@ -232,8 +235,9 @@ foreach way {0 1 2 3} {
 
 # Pins
 # Each edge group is spread evenly over the part of its edge that faces logic: the
-# south and north windows between the SRAM rows, and the strip on the west side. The
-# pitch is the window over the pin count, rounded down to whole tracks.
+# south and north windows between the SRAM rows, and on the west side the strip above
+# and below the tag pair. The pitch is the window over the pin count, rounded down to
+# whole tracks.
 proc edge_ports {patterns} {
   set order [dict create]
   set ports {}
@@ -298,7 +302,13 @@ set window_west [expr {$west_predecode_x + $predecode_width + $halo}]
 set window_east [expr {$east_predecode_x - $halo}]
 place_edge $south_ports south Metal2 $window_west $window_east $track_x
 place_edge $north_ports north Metal2 $window_west $window_east $track_x
-place_edge $west_ports west Metal3 [expr {$strip_bottom + $halo}] [expr {$strip_top - $halo}] $track_y
+
+# The tag pair faces the west edge, so half of its pins go above the pair and half below.
+set west_split [expr {[llength $west_ports] / 2}]
+place_edge [lrange $west_ports 0 [expr {$west_split - 1}]] west Metal3 \
+  [expr {$strip_bottom + $halo}] [expr {$pair_bottom - $halo}] $track_y
+place_edge [lrange $west_ports $west_split end] west Metal3 \
+  [expr {$pair_top + $small_height + $halo}] [expr {$strip_top - $halo}] $track_y
 
 # Scan flops
 source [file join $flow_dir scan.tcl]

@@ -19,7 +19,12 @@ set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_
 
 # Placement
 # The cells fill about a third of the room that the SRAMs leave, so a target density
-# of 0.6 lets them gather at the SRAM pins and in the windows without crowding.
+# of 0.6 lets them gather at the SRAM pins and in the windows without crowding. The
+# placer judges routes by the capacities that global routing uses later, because at
+# the full capacities it saw no congestion in spots where the router overflowed.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_placement -timing_driven -routability_driven -density 0.6
 
 # Scan chains by location
@@ -32,16 +37,34 @@ check_placement
 
 # Constraint coverage
 # Every endpoint must be timed: an unconstrained one is a hole in the constraints.
+# check_setup also lists the heads of the scan chains, which see only scan_in, and
+# scan_in has a path delay bound but no clock in functional mode. An endpoint counts
+# as timed when a constrained path reaches it.
 set coverage_file $results/2_1_gpl.unconstrained.rpt
 check_setup -verbose -unconstrained_endpoints > $coverage_file
 set handle [open $coverage_file]
-set coverage [read $handle]
+set coverage [split [read $handle] "\n"]
 close $handle
-if {[string trim $coverage] ne ""} {
-  if {![regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $coverage -> count]} {
-    error "global placement: cannot read $coverage_file"
+set untimed {}
+foreach line $coverage {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning: *" $name]} {
+    continue
   }
-  error "global placement: $count unconstrained endpoints, listed in $coverage_file"
+  set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+  if {[llength $pin] != 1} {
+    error "global placement: cannot read '$name' in $coverage_file"
+  }
+  if {![llength [find_timing_paths -to $pin -path_delay max]]} {
+    lappend untimed $name
+  }
+}
+if {[llength $untimed]} {
+  set handle [open $coverage_file a]
+  puts $handle "\nendpoints without a constrained path:"
+  puts $handle [join $untimed "\n"]
+  close $handle
+  error "global placement: [llength $untimed] unconstrained endpoints, listed in $coverage_file"
 }
 
 write_db $results/2_1_gpl.odb

@@ -30,7 +30,10 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two columns of cuts carry the rail current. A stack as wide as the strap (ten columns)
+# closed eight Metal2 and eight Metal4 tracks under every strap over the whole height of
+# the block, which overflowed global routing where the logic is densest.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grid
 # Metal5 runs across each SRAM and crosses its Metal4 supply pins, then joins the
