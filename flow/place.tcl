@@ -14,6 +14,11 @@ read_sdc $::env(SDC_FUNC)
 set_extraction_rules_file $::env(RCX_RULES)
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 
+# Port buffers
+# Every port that switches gets its own buffer, so the outside load and driver see one
+# cell and the logic behind it sees a known pin. Clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
 # Electrical repair
 # scan_en reaches every flop and clock gate, and gets its buffer tree here.
 estimate_parasitics -placement
