@@ -15,8 +15,9 @@ the ports are also in *Instruction cache interface*.
 Bench runs are named ``test=NAME``. The status is "fixed in the specification" where the
 fix is written into the specification for the RTL and the bench to follow, "handled"
 where a rule outside the block's logic or a listed limitation covers it, and "open"
-where the fix depends on a measurement not yet made. The status does not say that the
-named run has passed. Run results are kept in the run records.
+where the fix depends on a measurement not yet made. A fix "as a deviation" departs
+from the plan's rule, and the specification gives the reason. The status does not say
+that the named run has passed. Run results are kept in the run records.
 
 ===== ====================================== ======== ====================================== =============================== ==============
 item  failing case                           severity fix, or reason for none                test or run                     status
@@ -62,14 +63,18 @@ R9    INVALIDATE during a fill: the valid    high     INVALIDATE clears the BTIC
       code.                                           fill buffer stops forwarding, and
                                                       fetch restarts.
 R10   A locked line with a parity error was  medium   A parity refetch refills the failed    ``test=parity``, ERR_INJECT on  fixed in the
-      refetched into another way and stayed           way, locked or not. A set with every   a locked way and with four      specification
-      invalid for good. With all ways                 way locked is served from the fill     ways locked
-      locked the refetch deadlocked.                  buffer. ERR_INJECT makes errors from
-                                                      the ports.
-R11   The core was sized from 0.53 mm2 of    high     Sized from 0.62 mm2 with buffers,      own utilization script at the   open
-      cells before buffering, which gives             tree and hold cells: core 3.35 mm2,    freeze, in CI on the placed
-      54 to 55% at 29,000 cells.                      die about 3,680 x 920 um, fixed at     design
-                                                      RTL freeze from the measured area.
+      refetched into another way and stayed           way, locked or not. A set with every   a locked way and with four ways specification
+      invalid for good. With all ways locked          way locked is served from the fill     locked
+      the refetch deadlocked.                         buffer. ERR_INJECT makes errors from
+                                                      the ports. A second error while a
+                                                      refetch waits gets no refetch of its
+                                                      own, so a locked line can stay invalid
+                                                      (listed limitation).
+R11   The core was sized from 0.53 mm2 of    high     Sized from 0.62 mm2 with buffers, tree own utilization script in CI on open
+      cells before buffering, which gives 54          and hold cells: die 3,680 x 920 um,    the placed design, run records
+      to 55% at 29,000 cells.                         core 3.278 mm2, 53.1% as planned. The
+                                                      64-entry layout measured 54.4%. The
+                                                      48-entry layout is not measured yet.
 R12   Nearly all logic sat in the centre     medium   The BTIC array, fetch address and      placement run, congestion map   fixed in the
       column at 62 to 76% local utilization,          align keep the centre. Tag compare,    and placed timing at the slow   specification
       and the farthest way-0 bit was 2.0 mm           refill and APB move to the sides.      corner
@@ -79,16 +84,20 @@ R13   The tree met 0.6 ns of skew with the   medium   Every port-path register, 
       the sign-off limit of 0.5 ns from the           at both corners. The tree is built
       mean, and the tree is frozen for the            for 115 MHz.
       ECO.
-R14   "Nearest 29,000" could choose 96 BTIC  medium   ``BTIC_ENTRIES`` stays in 48 to 64,    placement run (cell count after fixed in the
-      entries, or 48 where the area fits.             and 48 only if 64 entries give more    synthesis)                      specification
-                                                      than about 29,650 cells. The
-                                                      64-entry netlist was above it, so
-                                                      48 is taken.
+R14   "Nearest 29,000" could choose 96 BTIC  medium   ``BTIC_ENTRIES`` stays in 48 to 64,    synthesis (``make synth``),     fixed in the
+      entries, or 48 where the area fits.             and 48 only if 64 entries give more    placement run                   specification
+                                                      than about 29,650 cells. The 64-entry
+                                                      netlist gave 29,878 to 33,382 cells,
+                                                      so 48 is taken (27,362 cells).
 R15   0.85 ns setup was charged at           low      Setup and hold per pin from the        sign-off timing, worst SRAM     fixed in the
-      ``A_ADDR`` (its hold), and the enable           Liberty. Enable paths added.           enable paths in the run record  specification
-      paths from ``fetch_req``,                       ``instr_ready`` reaches only the
-      ``redir_valid`` and the stall were              queue.
-      missing.
+      ``A_ADDR`` (its hold), and the enable           Liberty. Enable paths added.           enable paths in the run record, specification,
+      paths from ``fetch_req``,                       ``instr_ready`` reaches the queue      ``test=workload``               as a deviation
+      ``redir_valid`` and the stall were              count and the L0 start pointer, never
+      missing.                                        an SRAM pin or the fetch address. This
+                                                      deviates from the plan, whose rule
+                                                      (the queue only) gave 1.55
+                                                      instructions per cycle in a cycle
+                                                      model, under the goal of 1.90.
 S1    Halfwords 0x0000, 0x0003, 0x0537,      high     A record is used only when the length  ``test=straddle``,              fixed in the
       0xA001 in group X, entered at X + 4.            walk from the actual fetch offset,     ``test=random``,                specification
       The phase agreed, so the recorded               carry included, finds a start at the   ``test=random (seed 2)``
@@ -117,9 +126,56 @@ for them: a redirect while the queue is full (``test=random``), the cache and BT
 disabled (``test=regs``, ``test=random``), and AXI errors beyond R7
 (``test=axi_error``). The hit latency is measured by ``test=latency``.
 
+Floorplan revision
+==================
+
 After the reviews, the tag and BTIC SRAM pairs moved from beside the centre of the strip
-to its two ends, because global routing in the placement run overflowed in the channels
-at the inner ends of the pairs (run record "Global route overflow at the pair
-channels"). This lengthens the BTIC target path to 3.2 mm, re-timed in *Instruction
-cache specification*, section Timing budget. The move has not had a review of its own.
-The placement run and sign-off timing are the runs that check it.
+to its two ends, the tag pair to the west and the BTIC pair to the east, each 40 um from
+the core edge. Global routing in the placement run had overflowed in the channels at
+the inner ends of the pairs (run record "Global route overflow at the pair channels").
+With the move, the west pins are split above and below the tag pair, the supply stacks
+have two cuts per layer, and the BTIC target path grows to 3.2 mm, re-timed in
+*Instruction cache specification*, section Timing budget.
+
+The revision was reviewed in the same way as the plan, against the requirements, the
+plan and the routed 64-entry layout of that run. No high-severity fault was found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - F1
+     - The layout script insets the core by three rows (3,659.52 x 895.86 um), while the specification derived one row. The 64-entry layout placed at 54.4%, over the 52% target.
+     - medium
+     - The specification follows the script (237 rows). The 48-entry placement measures 51.8% in this outline.
+     - Own utilization script in CI; run record "First layout at 48 BTIC entries"
+     - fixed
+   * - F2
+     - The 29,650-cell threshold of R14 assumes 1,300 cells per 16 entries. Later counts of 29,878 (64) and 26,766 (48) cost 3,112 per 16, and with that step 64 would be nearer 29,000.
+     - medium
+     - No change. The rule counts the first synthesis, where both ends were measured: 33,382 cells at 64 and 29,115 at 48, so 48 is nearer 29,000 with either step.
+     - Run record "First synthesis"
+     - handled
+   * - F3
+     - The tag compare, valid and LRU flops are placed near the centre, not with the tag pair at the west end, so the tag read crosses about 1.2 mm.
+     - low
+     - Table corrected. The compare works on the fetch address register and the valid bits, which are central. The 64-entry layout keeps 0.82 / 0.44 ns (110 / 115 MHz) on that path.
+     - Sign-off timing at 115 MHz
+     - fixed
+   * - F4
+     - The budget table misses the BTIC target SRAM to the next-address register, which keeps less slack than the path to the SRAM address pins, since a flop has a positive setup and A_ADDR a negative one.
+     - low
+     - Path added to the timing budget. It kept 0.32 ns at 115 MHz in the 64-entry layout, against 0.81 ns to the address pins.
+     - Sign-off timing at 115 MHz
+     - fixed
+   * - F5
+     - The IR limit was stated at 1.2 V (36 mV), while the analysis runs at 1.08 V, and the two-cut stacks were judged at placement only.
+     - low
+     - The limit is 3% of 1.08 V (32.4 mV), and the figure comes from sign-off on the routed layout.
+     - Sign-off ir on the routed layout
+     - fixed

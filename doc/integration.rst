@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-The ``icache`` block is a hard macro of about 3,680 x 920 um. The MCU places one copy
+The ``icache`` block is a hard macro of 3,680 x 920 um. The MCU places one copy
 per core, with the core's pipeline to the south and the flash controller and bus
 matrix to the north. These notes list what the chip must provide and respect. The
 ports and registers are specified in *Instruction cache interface*, and the design in
@@ -39,7 +39,10 @@ uncached from the fill buffer until software sets CTRL.
 
 APB transfers are refused with ``apb_pslverr`` while the core domain is in reset and for
 a few cycles after its release (at most 2 ``clk`` and 3 ``pclk`` edges). A boot routine
-that sets CTRL right after reset must either wait that long or retry a refused write.
+that sets CTRL right after reset must either wait that long or retry a refused write. A
+transfer that starts in the first two ``pclk`` cycles after ``rst_n`` falls can take one
+or two wait states before it is refused, as *Instruction cache interface*, section
+Resets, gives in full.
 
 Core duties
 ===========

@@ -134,11 +134,11 @@ not taken stays the same in the next cycle unless a redirect is taken, and slot 
 become valid behind a waiting slot 0. ``instr_valid`` is never 2'b10.
 
 On AXI, ``axi_arvalid`` stays high with a stable address until ``axi_arready``, and
-only ``rst_n`` withdraws it. One burst is outstanding at a time, and the next
-``axi_arvalid`` rises at the earliest in the cycle after the last beat of the previous
-burst. ``axi_rready`` is high while a burst is outstanding, so the block never stalls
-the R channel. The slave may insert any number of wait states on AR and R. The eighth
-beat carries ``axi_rlast``.
+only ``rst_n`` withdraws it. One burst is outstanding at a time. ``axi_rready`` is high
+while a burst is outstanding, so the block never stalls the R channel, and it falls in
+the cycle after the handshake of the beat with ``axi_rlast``. The next ``axi_arvalid``
+rises at the earliest in the third cycle after that handshake. The slave may insert any
+number of wait states on AR and R. The eighth beat carries ``axi_rlast``.
 
 On APB, ``apb_pready`` stays low until the ``clk`` side has acknowledged the access. The
 request and the acknowledge each cross three flops. At 110 and 115 MHz an accepted
@@ -146,7 +146,8 @@ access has five wait states, or six when a synchronizer resolves late. A read re
 the ``clk``-side value at the time of the acknowledge. A write's effect is visible in
 ``clk`` before ``apb_pready`` rises. A refused transfer (unmapped offset, or the core
 domain in reset) ends with ``apb_pslverr`` = 1 in its first access cycle, without wait
-states, and has no effect.
+states, and has no effect. The one exception follows the fall of ``rst_n`` and is given
+under Resets.
 
 Hit timing
 ==========
@@ -317,6 +318,23 @@ after ``presetn`` rises     A transfer waits until the ``pclk`` side knows the s
                             core domain, then completes normally.
 =========================== ================================================================
 
+The ``pclk`` side learns of the core reset through a two-flop synchronizer, so it sees
+the fall of ``rst_n`` at the second ``pclk`` edge after it, or at the third when the
+first flop resolves late. A transfer whose setup phase starts before that edge is taken
+as a normal access. It then waits with ``apb_pready`` low until the reset is seen and
+ends with ``apb_pslverr`` = 1 and no effect. The testbench must accept these cases:
+
+============================================== ==========================================
+setup phase starts at                          refused transfer
+============================================== ==========================================
+the first ``pclk`` edge after ``rst_n`` falls  one wait state, or two
+the second ``pclk`` edge                       no wait state, or one
+the third ``pclk`` edge or later               no wait state
+============================================== ==========================================
+
+A transfer whose setup phase spans the fall of ``rst_n`` is covered under Requests that
+meet.
+
 After ``rst_n`` rises, an APB transfer is refused with ``apb_pslverr`` until the
 ``pclk`` side has seen the release, which takes at most 2 ``clk`` edges and 3 ``pclk``
 edges. The AXI slave port of the interconnect must be reset with ``rst_n``.
@@ -338,8 +356,9 @@ redirect while a fill is open               The redirect is taken at once. The b
                                             the burst drains is free.
 INVALIDATE while a fill is open             The fill is cancelled. The burst drains, the line
                                             does not become valid, and STATUS.INVAL_BUSY is 1
-                                            until the last beat. Fetch restarts at the
-                                            current address with a new AR after that beat.
+                                            through the cycle after the handshake of the
+                                            last beat. Fetch restarts at the current address with
+                                            a new AR after that.
 INVALIDATE while a BTIC allocation is       The allocation is cancelled. No group read before
 pending                                     the invalidate ever predicts. A redirect that
                                             starts an allocation in the invalidate cycle
@@ -353,7 +372,8 @@ compares the same group                     written is dropped, so that group is
                                             without a BTIC prediction. A lookup never uses a
                                             partly written entry.
 training and a prediction in the same       The prediction uses the counters before the
-cycle                                       update, which lands two cycles later. With
+cycle                                       update, which lookups see from the third cycle
+                                            after the training cycle. With
                                             ``redir_valid`` high the prediction is flushed
                                             anyway.
 redirect while the queue is full            Slots presented with ``instr_ready`` high in the
@@ -364,6 +384,10 @@ cycle                                       rest is dropped.
 parity error while a fill is open           The group is dropped. The refetch is issued after
                                             the open burst's last beat, into the way that
                                             failed, and the group is delivered from it.
+parity error while another line's refetch   The error is reported and its line invalidated,
+waits                                       without a refetch of its own. The group comes
+                                            after an ordinary miss of its line, which is
+                                            never filled into a locked way.
 parity error on a group of a cancelled      Not possible: groups of a cancelled fill are no
 fill                                        longer forwarded.
 AXI error on a cancelled fill               STATUS.AXI_ERR is set. No instruction carries the

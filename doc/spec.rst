@@ -12,7 +12,7 @@ a four-entry queue. Misses are filled over a 64-bit AXI4 read master, and softwa
 reaches the control registers over APB3.
 
 The block is hardened flat on IHP SG13G2 with the PDK's single-port SRAMs, closed at 110
-MHz and later raised to 115 MHz by a timing ECO. At about 29,000 cells a partition would
+MHz and later raised to 115 MHz by a timing ECO. At about 27,000 cells a partition would
 only add budgets on the paths that are already tight, so there is none.
 
 What the ports and registers show is specified in *Instruction cache interface*, and
@@ -47,12 +47,12 @@ module                      function
 ``icache_fetch_addr``       next fetch address (redirect, BTIC target, jump in stage L,
                             refill restart, sequential, replay), fetch address register,
                             SRAM address and enable drive
-``icache_btic``             entries in flops, 64 comparators, slot priority, replacement,
-                            training, the two BTIC SRAMs
+``icache_btic``             entries in flops, a lookup and a training comparator per
+                            entry, slot priority, replacement, the two BTIC SRAMs
 ``icache_tag``              tag compare for four ways, valid bits, pseudo-LRU, way lock
 ``icache_way_capture``      one per way, placed at its SRAMs, registers the 96-bit read word
 ``icache_way_select``       one-hot way select, BTIC group and fill buffer in place of the
-                            ways, parity check
+                            ways, data, predecode and tag parity check
 ``icache_align``            halfword rotation with the carried half instruction, split of
                             the whole group into up to four instructions
 ``icache_queue``            four entries, up to four in and two out per cycle
@@ -75,8 +75,10 @@ cycle stage   work
 ===== ======= =========================================================================
 0     F       next fetch address selected, SRAM address and enable pins driven
 1     A       ten cache SRAMs read (four data, four predecode, two tag), tags compared
-              and the hit vector registered, BTIC compare on the fetch address register
-2     S       way select, parity check, BTIC group or fill buffer in place of the ways
+              and the hit vector registered with the stored tag parity bits, BTIC
+              compare on the fetch address register
+2     S       way select, data, predecode and tag parity check, BTIC group or fill
+              buffer in place of the ways
 3     L       align and split of the whole group, up to four instructions into the queue
 4     Q       queue head drives ``instr_*`` from flops
 ===== ======= =========================================================================
@@ -86,10 +88,18 @@ ns and a 64-word one 5.2 ns, which is 70% and 57% of the 9.09 ns period before d
 Nothing but a register can follow the read in the same cycle, so stage A ends in the way
 capture flops placed at each SRAM, and way select gets a cycle of its own.
 
-``instr_ready`` reaches only the queue. The stall towards stage F comes from the
-registered queue occupancy, and a group that cannot advance is read again rather than
-held at the SRAM outputs. No port input therefore reaches an SRAM enable through the
-stall logic.
+``instr_ready`` reaches the queue count and the L0 start pointer of align in the same
+cycle, and nothing further. The stall towards stage F comes from the registered queue
+occupancy, and a group that cannot advance is replayed through the next address
+register rather than held at the SRAM outputs. No port input therefore reaches an SRAM
+pin or the fetch address through the stall logic.
+
+This deviates from the plan, which let ``instr_ready`` reach only the queue. With that
+rule align sees the room freed by the core one cycle late and drains L0 a cycle late
+after every stall. A cycle model of the pipeline gave 1.55 instructions per cycle on the
+workload loop with it, under the goal of 1.90. The added path runs from ``instr_ready``
+(3.9 ns after the clock) to the align and queue registers and keeps more than 1 ns of
+slack at 115 MHz in synthesis (*Instruction cache microarchitecture*, section Timing).
 
 Example of a hit
 ----------------
@@ -173,8 +183,8 @@ BTIC
 
 An entry holds, in flops, the address [31:3] of the group that contains the last
 halfword of its branch, that halfword's slot, a 2-bit counter and a valid bit. That is
-34 bits per entry. Tagging by the last halfword matters for a 32-bit branch that crosses
-a group boundary. A ``beq`` at 0x106 ends in group 0x108, so it is predicted only once
+34 bits per entry, or 1,632 flops at 48 entries. Tagging by the last halfword matters
+for a 32-bit branch that crosses a group boundary. A ``beq`` at 0x106 ends in group 0x108, so it is predicted only once
 its second half has been fetched, and group 0x108 is never replaced under it.
 
 Lookup
@@ -205,9 +215,13 @@ Training
 
 The core reports every resolved branch on ``redir_branch_*``. The entry that matches the
 group and slot of the branch's last halfword moves its counter one step towards the
-resolved direction, saturating at 0 and 3. Training runs two cycles behind the port. The
-first cycle registers it, the second finds the last halfword and compares it with every
-entry, and the third writes the counter.
+resolved direction, saturating at 0 and 3. Training takes three cycles from the port. In
+the port cycle the branch's group, the next group and the slot of the last halfword are
+registered. In the second cycle the group of the last halfword is compared with every
+entry and the matches are registered one bit per entry. In the third the match is
+encoded and the counter written, so a lookup sees it from the cycle after. The training
+comparators are a second set beside those of the lookup, because both compare every
+entry in the same cycle.
 
 A new entry is allocated only when the branch was taken, a redirect comes in the same
 cycle (a misprediction redirect to ``redir_addr``) and no entry matches. It starts with
@@ -243,7 +257,8 @@ Allocation never holds one group and slot in two entries, because a new entry is
 only when no entry matches, and a re-allocation reuses the matching one. The victim is
 the lowest invalid entry if there is one, otherwise the entry named by a round-robin
 pointer, which advances on every allocation of a new entry. With ``BTIC_ENTRIES`` below
-64 only that many entries exist.
+64 only that many entries exist, and the rows of the BTIC SRAMs above them are never
+used.
 
 A parity error in either BTIC word, found in stage S, invalidates the entry and is
 counted like any other parity error, with the line of the entry's target in ERR_ADDR.
@@ -313,9 +328,13 @@ refill requests the line critical group first as a WRAP burst of 8 beats of 8 by
 stable address until ``axi_arready``, and ``axi_rready`` is high while the burst is
 outstanding.
 
-Each beat is registered at the port, because AXI data arrive late in the cycle, then
-predecoded and written into the line fill buffer in the next cycle. Fetch does not wait
-for the end of the line. The groups reach stage S from the fill buffer as they arrive,
+Each beat is registered at the port, because AXI data arrive 4.3 ns into the cycle and
+the predecoder needs about 3.1 ns. It is predecoded and written into the line fill
+buffer in the next cycle, which adds one cycle to every miss. The refill sees each beat
+one cycle after its handshake, so ``axi_rready`` falls in the cycle after the handshake
+of the beat with ``axi_rlast``, and the next AR comes at the earliest in the third cycle
+after it. STATUS.AXI_ERR and the end of STATUS.INVAL_BUSY also follow their beat by one
+cycle. Fetch does not wait for the end of the line. The groups reach stage S from the fill buffer as they arrive,
 so the missed group is delivered soon after its beat. The fill buffer keeps forwarding
 its line after the burst, until the next refill starts. An invalidate stops it at once,
 and so does a redirect once the line has faulted, so that the next fetch of a faulted
@@ -359,16 +378,17 @@ Parity refetch
 
 Stage S checks the byte parity of the data word, the parity of the predecode word and
 the parity of the hitting tag. The stored tag parity bits are registered with the hit
-vector, so only the compare sits behind the tag SRAM output, and the parity of the
-hitting way is checked in stage S against that of the address tag. On an error the group
-is dropped, the line is invalidated at once and refetched into the same way, locked or
+vector, and the parity of the hitting way is checked in stage S against that of the
+address tag. Only the tag compare follows the 5.4 ns tag read in stage A. On an error
+the group is dropped, the line is invalidated at once and refetched into the same way, locked or
 not, and fetch restarts at the dropped group once the refetch has brought it in. The
 refetch waits in a one-entry register while another burst is open, so a redirect cannot
-lose it, and it goes before any other miss. A further parity error while one waits only
-drops its group, which is read again when the first refetch is done and then gets its
-own. An invalidate drops a waiting refetch. STATUS.PARITY_ERR is set, ERR_ADDR takes the
-line address and ERR_COUNT counts up. The instruction stream shows nothing but the
-delay.
+lose it, and it goes before any other miss. A further parity error while one waits is
+reported and invalidates its line, but the register is taken, so that line has no
+refetch of its own. Its group is read again, misses and is filled as an ordinary miss
+(see Known limitations). An invalidate drops a waiting refetch. STATUS.PARITY_ERR is
+set, ERR_ADDR takes the line address and ERR_COUNT counts up. The instruction stream
+shows nothing but the delay.
 
 Refilling the same way matters for a locked way. A victim chosen by pseudo-LRU would
 leave a locked line invalid for good, and with every way locked there would be no victim
@@ -429,7 +449,7 @@ Clocks
 (8.696 ns) after the clock-raise ECO. ``pclk`` is the APB clock, 50 MHz (20 ns) and
 asynchronous to ``clk``. In scan shift both run at 25 MHz (40 ns).
 
-The ``clk`` tree serves about 4,800 flops, 12 SRAM clock pins and about 100 clock gates
+The ``clk`` tree serves about 4,640 flops, 12 SRAM clock pins and 68 clock gates
 from its root at the middle of the south edge. Skew along the strip stays within 0.6 ns.
 Every register on a port path, SRAMs included, is held within 0.4 ns of the mean arrival
 at both corners, which leaves 0.1 ns against the sign-off limit of 0.5 ns. The tree is
@@ -491,8 +511,8 @@ the core clock slow.
 Test
 ====
 
-The block is full scan with nine chains: eight balanced chains on ``clk`` (about 600
-flops each from 4,800) and one on ``pclk``. No chain crosses clocks, and no chain ends
+The block is full scan with nine chains: eight balanced chains on ``clk`` (about 580
+flops each) and one on ``pclk``. No chain crosses clocks, and no chain ends
 on the first flop of a synchronizer. The chains are stitched by location after a first
 placement, so ``scan_in`` is unread and ``scan_out`` tied to 0 in the RTL.
 
@@ -506,8 +526,8 @@ covered by scan, and their BIST ports are tied off.
 Floorplan
 =========
 
-The outline is fixed at RTL freeze for 52% utilization, counted as the standard cells of
-the scan-inserted netlist plus the macros, over the core area.
+The outline was sized for 52% utilization, counted as the standard cells of the
+scan-inserted netlist plus the macros, over the core area.
 
 ================================= ==============================================
 item                              area
@@ -520,15 +540,20 @@ total                             1.741 mm\ :sup:`2`
 core at 52%                       3.35 mm\ :sup:`2`
 ================================= ==============================================
 
-At 4:1 the core would be sqrt(4 x 3.35) = 3.66 mm wide and 0.915 mm tall, inside a die
-of about 3,680 x 920 um. The block has no power ring, because its supply pins are the
+At 4:1 the core would be sqrt(4 x 3.35) = 3.66 mm wide and 0.915 mm tall, so the die
+is 3,680 x 920 um. The block has no power ring, because its supply pins are the
 TopMetal1 stripes, so the margin between die and core only has to hold the pins and
-their first tracks. We inset the core by 21 sites (10.08 um) on the east and west and by
-one row (3.78 um) on the north and south, which keeps sites and rows in step with the
-die origin. That gives 7,624 sites by 241 rows, a core of 3,659.52 x 910.98 um (3.334
-mm\ :sup:`2`) and 52.2% at the planned cell area. The cell area that the placed design
-really has is measured by our own utilization script, and the outline is set from it at
-RTL freeze.
+their first tracks. The core starts 21 sites (10.08 um) from the west edge and three rows
+(11.34 um) from the south edge, and it holds as many whole sites and rows as fit inside
+the same margins on the east and north. That gives 7,624 sites by 237 rows, a core of
+3,659.52 x 895.86 um (3.278 mm\ :sup:`2`), and leaves 10.40 um on the east and 12.80 um
+on the north. The planned 1.741 mm\ :sup:`2` fill it to 53.1%.
+
+The placed 64-entry netlist had 0.662 mm\ :sup:`2` of cells, 54.4% of the core (run
+record "Global route overflow at the pair channels"). The 48-entry netlist has 0.456 mm\
+:sup:`2` of standard cells after synthesis, before scan, clock tree and hold cells, so
+the outline is kept. Its utilization after placement comes from the run record of its
+layout.
 
 ==================================== ==========================================================
 region                               content
@@ -540,21 +565,22 @@ north window at the centre           refill control, fill buffer, predecode, AXI
 south window at the centre           align, queue, clock root
 strip between the rows               way capture flops along each SRAM pin edge, way buses to
                                      the select stage at the centre
-strip, centre                        BTIC entry array and fetch address unit
-strip, west end, 40 um from the      tag SRAM pair back to back, tag compare, valid and LRU
-core edge                            flops, APB, registers and synchronizers
+strip, centre                        BTIC entry array, fetch address unit, tag compare, valid
+                                     and LRU flops
+strip, west end, 40 um from the      tag SRAM pair back to back, APB, registers and
+core edge                            synchronizers
 strip, east end, 40 um from the      BTIC SRAM pair back to back, target array facing south
 core edge
 ==================================== ==========================================================
 
 A way's data and predecode SRAMs with the 4.8 um gap between them are 1,206 um wide.
 With a 10 um halo around every SRAM, the windows between the ways of a row are about
-1,227 um wide. The strip between the rows is 910.98 - 2 x 191.34 = 528 um, and 527 um
+1,227 um wide. The strip between the rows is 895.86 - 2 x 191.34 = 513 um, and 512 um
 once the north row sits on a row boundary. The farthest way-0 bit is about 1.83 mm along
 and 0.2 mm across from the select stage, which gives the 2.0 mm used in the timing
 budget.
 
-The BTIC entry array (about 0.25 mm\ :sup:`2`) is the largest unit and the only one on
+The BTIC entry array is the largest unit and the only one on
 the one-cycle match loop, so the centre of the strip belongs to it, the fetch address
 unit and align. The tag and BTIC SRAM pairs sit at the two ends of the strip, which
 leaves the strip open for logic from one pair to the other. With the pairs beside the
@@ -574,14 +600,15 @@ edge    ports                                                   signals layer   
 south   ``fetch_*``, ``redir_*``, ``instr_*``, ``clk`` at the   202     Metal2   5.76 um
         centre
 north   ``axi_*``                                               123     Metal2   9.60 um
-west    ``apb_*``, ``pclk``, ``rst_n``, ``presetn``,            104     Metal3   3.36 um
+west    ``apb_*``, ``pclk``, ``rst_n``, ``presetn``,            104     Metal3   2.94 um
         ``scan_*``, ``test_mode``
 ======= ======================================================= ======= ======== ===========
 
 The pitch is the edge length over the pin count, rounded down to whole tracks (0.48 um
 on Metal2, 0.42 um on Metal3). For the south edge that is 1,227 / 202 = 6.07 um, which
-rounds down to 12 tracks. On the west, each half of 52 pins has about 178 um, 3.42 um a
-pin, which rounds down to 8 tracks.
+rounds down to 12 tracks. On the west, each half of 52 pins has about 170 um between
+the halos of the south row and the tag pair (or the tag pair and the north row), 3.28 um
+a pin, which rounds down to 7 tracks.
 
 Routing
 -------
@@ -603,16 +630,20 @@ TopMetal1                  4 um     pair every   north to south over the whole b
                                     75.6 um      block's supply pins
 ========================== ======== ============ ===========================================
 
-Nothing is drawn on TopMetal2, which belongs to the chip. The TopMetal1 stripes stay
+The via stacks from the rails up to TopMetal1 have two cuts per layer. Wider stacks
+closed eight Metal2 and eight Metal4 tracks under every stripe over the whole height of
+the block, and global routing overflowed there. Nothing is drawn on TopMetal2, which
+belongs to the chip. The TopMetal1 stripes stay
 under 5 um wide, so the wide-metal spacing rule does not apply to them.
 
 The grid is sized for every SRAM read in every cycle at 110 MHz. The SRAMs take 4 x 68.9
 + 4 x 36.0 + 4 x 39.1 pJ per cycle, 63 mW, and the cells about 30 mW, so 79 mA flow in
-all at 1.2 V. About 48 TopMetal1 pairs carry 1.6 mA each over 4.7 ohm along the 900 um
+all at 1.2 V (we take the nominal supply for the current). About 48 TopMetal1 pairs carry 1.6 mA each over 4.7 ohm along the 900 um
 height, which drops 1 mV when the chip feeds both ends and 3.8 mV from one end. Rails,
 via stacks and the Metal5 stripes over the SRAMs add under 1 mV each, so the estimate is
-under 6 mV (0.5%) per rail. The static IR drop limit is 3% per rail (36 mV), and the
-measured figure comes from the sign-off run.
+under 6 mV (0.5%) per rail. The static IR drop limit is 3% per rail, taken at the slow
+corner's 1.08 V (32.4 mV), and the measured figure comes from the sign-off run on the
+routed layout.
 
 Timing budget
 =============
@@ -633,7 +664,10 @@ data SRAM to way capture flop                6.72 access + 0.1 setup + 0.27 + 0.
 BTIC target SRAM at the east end, next       5.46 + 0.3 mux + 1.6 route + 0 setup + 0.27      1.06 / 0.68
 address mux, 3.2 mm to the farthest SRAM     + 0.4 = 8.03
 address pin
-fetch address register, 64 comparators,      4.4 + 1.2 broadcast + 0.97 setup + 0.27 + 0.4    1.85 / 1.47
+BTIC target SRAM at the east end to the      measured in the routed 64-entry layout, run      \- / 0.32
+next-address register in the fetch address   record "Global route overflow at the pair
+unit, about 2 mm                             channels"
+fetch address register, 48 comparators,      4.4 + 1.2 broadcast + 0.97 setup + 0.27 + 0.4    1.85 / 1.47
 slot priority, to the BTIC SRAM row and the  = 7.24
 cache SRAM enables
 ``redir_valid`` or ``fetch_req`` to the      3.9 input + 0.5 + 1.2 + 0.97 + 0.27 + 0.4        1.85 / 1.47
@@ -643,10 +677,12 @@ register
 ============================================ ================================================ ============
 
 Routes are counted at 0.5 ns per mm of buffered wire. The slack at 115 MHz is the one at
-110 MHz less 0.394 ns of period plus 0.012 ns of uncertainty. The BTIC target path is
-the tightest. It runs 3.2 mm from the BTIC pair at the east end of the strip, through
+110 MHz less 0.394 ns of period plus 0.012 ns of uncertainty. The BTIC target path to
+the next-address register keeps the least slack in the routed 64-entry layout (0.32 ns
+at 115 MHz), because a flop has a positive setup while ``A_ADDR`` has a negative one.
+The path to the SRAM address pins is longer. It runs 3.2 mm from the BTIC pair at the east end of the strip, through
 the fetch address mux and the refill's write address mux (0.3 ns together), to the
-address pins of the way-0 SRAMs at the west end, and keeps 0.68 ns at 115 MHz. The match
+address pins of the way-0 SRAMs at the west end, and keeps 0.68 ns at 115 MHz by this estimate (0.81 ns routed). The match
 path is one cycle by requirement, because a stage there would cost a bubble on every
 taken branch.
 
@@ -680,11 +716,14 @@ Clock raise
 
 After netlist freeze the RTL, macros, pins and clock tree are frozen. The ECO rounds on
 the routed 110 MHz database may resize, buffer and move standard cells, up to 3% of the
-instances in total (about 870 of 29,000). Each round is proved equivalent to the frozen
-RTL and timed at 115 MHz with the same port budgets in ns.
+instances in total (about 820 of the 27,362 cells of the synthesized netlist). Each
+round is proved equivalent to the frozen RTL and timed at 115 MHz with the same port
+budgets in ns.
 
 Size
 ====
+
+The plan counted the block at 64 entries as follows.
 
 ================================= ====== ============ ==========================================
 unit                              flops  other cells  flops derived from
@@ -699,15 +738,35 @@ APB, registers, synchronizers     250    500
 total                             4,840  12,300
 ================================= ====== ============ ==========================================
 
-Synthesis adds buffers and ties, and the flow adds scan, the clock tree and hold cells,
-which was planned to bring the count near 29,000 and the area to about 0.62 mm\
-:sup:`2`. The first netlist is counted at 64 entries. ``BTIC_ENTRIES`` stays within 48
-to 64 and is set to whichever end comes nearer 29,000 cells. Each 16 entries are about
-1,300 cells, so 48 is taken only if 64 entries give more than about 29,650 cells. The
-64-entry netlist came out well above that (run record "Global route overflow at the pair
-channels"), so ``BTIC_ENTRIES`` is 48. The 48-entry netlist has not been counted or
-placed yet. If it stays far from 29,000, the planned size and the outline are corrected
-here at RTL freeze. The design is never padded or cut to meet the plan.
+Synthesis was expected to add buffers and ties, and the flow to add scan, the clock tree
+and hold cells, which would bring the count near 29,000 and the area to about 0.62 mm\
+:sup:`2`. The 4,840 flops and 12,300 other cells were low. At 64 entries synthesis alone
+gave 5,127 registers and 29,878 cells before the changes for 115 MHz. The BTIC needs two
+sets of comparators, one for the lookup on the fetch address and one for training,
+because both compare every entry in the same cycle, and the plan counted one. Each set
+compares the 29-bit group in every entry, and 16 entries cost about 3,100 cells instead
+of the planned 1,300.
+
+``BTIC_ENTRIES`` stays within 48 to 64 and is set to whichever end comes nearer 29,000
+cells, so 48 is taken only if 64 entries give more than about 29,650 cells. Synthesis of
+the 64-entry RTL gave 29,878 to 33,382 cells as the RTL changed, so ``BTIC_ENTRIES`` is
+48. The figures below come from the synthesis of 03:06 (``make synth``, slow corner,
+9.09 ns), with the 12 SRAMs counted as cells.
+
+============================== ===========
+item                           48 entries
+============================== ===========
+cells                          27,362
+registers                      4,695
+clock gates                    68
+standard cell area             0.456 mm\ :sup:`2`
+SRAM area                      1.121 mm\ :sup:`2`
+============================== ===========
+
+The registers of each unit are listed in *Instruction cache microarchitecture*, section
+Sizes. The figures of the layout (cells after scan, clock tree and hold repair, area and
+utilization) come from the run records in ``runs/``. The design is never padded or cut
+to meet the plan.
 
 Known limitations
 =================
@@ -731,6 +790,12 @@ Known limitations
 * Only one burst is outstanding and there is no prefetch, so straight code that leaves
   a line misses at its end. The array writes of a fill take up to every other cycle
   from a sequential fetch that hits on other lines.
+* A parity error that comes while another line's refetch waits invalidates its line
+  but gets no refetch, because the waiting register holds one line. The line comes
+  back as an ordinary miss into the pseudo-LRU victim. If it was in a locked way, it is
+  filled into an unlocked way, or only served from the fill buffer when every way is
+  locked, and the locked way stays invalid until software reloads it with its LOCK bit
+  cleared.
 * Parity covers the SRAM contents only. The valid bits, pseudo-LRU, BTIC entries,
   queue and fill buffer are flops without protection, and byte parity finds single
   errors per byte, not double ones.
