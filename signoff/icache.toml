@@ -1,10 +1,14 @@
 include = "signoff/icache.limits.toml"
 design = "design.json"
 
+# The layout folder can be pointed at a trial run with -D layout=FOLDER
+[vars]
+layout = "build/icache"
+
 [files]
-synth = "build/icache/synth/icache.v"
-def = "build/icache/6_final.def"
-gds = "build/icache/6_final.gds"
+synth = "$layout/synth/icache.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Kit SRAMs: data, predecode, and tag and BTIC words
 [[macro]]

@@ -1,0 +1,32 @@
+# icache: RTL to GDS, hand-off views and sign-off
+
+DESIGN := icache
+BUILD := build/$(DESIGN)
+THREADS ?= 8
+export THREADS
+
+.PHONY: all test model signoff
+
+all: views
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/finish.mk
+include models/model.mk
+include scripts/checks.mk
+
+# Continuous integration: the function checks, the flow through global placement with
+# its equivalence proof, the early sign-off run and the floorplan check
+test:
+	signoff lock
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(THREADS)
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck-placed
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_1_gpl.def --out build/signoff/ci-early -j $(THREADS)
+	python3 scripts/check_floorplan.py $(BUILD)/2_1_gpl.def
+	$(MAKE) four-state
+
+# Sign-off: the whole layout, the hand-off views, the own checks and the sign-off command
+signoff: views check-layout scan-sim four-state
+	python3 scripts/check_floorplan.py $(BUILD)/2_place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
