@@ -30,3 +30,10 @@ test:
 signoff: views check-layout scan-sim four-state
 	python3 scripts/check_floorplan.py $(BUILD)/2_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+# The README's picture, committed: make runs/icache_layout.png after a final layout
+runs/icache_layout.png: $(BUILD)/6_final.def flow/picture.tcl
+	mkdir -p $(BUILD)/readme
+	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(BUILD)/readme/icache PICTURE_DEMAND=0 PICTURE_WIDTH=900 \
+		$(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/readme_picture.log 2>&1
+	cp $(BUILD)/readme/icache_layout.png $@

@@ -9,7 +9,11 @@ read_def $::env(PICTURE_DEF)
 set stem [file normalize $::env(PICTURE_STEM)]
 
 # The die is 4:1, so 2,000 pixels across keep a row of cells about one pixel high.
+# The README's small picture asks for fewer.
 set width 2000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 
 # Layout
 save_image -width $width \

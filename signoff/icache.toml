@@ -87,3 +87,9 @@ reason = "no register has a writable bit above bit 3"
 what = "unread_input"
 names = ["axi_rresp[0]"]
 reason = "SLVERR and DECERR both have bit 1 set, and bit 0 only tells them apart, so a fault is marked on bit 1 alone"
+
+# Scan bypass of the reset synchronizer
+[[coverage.exclude]]
+module = "icache_reset_sync"
+text = ["test_mode ? async_rst_n"]
+reason = "test_mode selects the reset pin directly only in scan test, which the functional bench never enters; the scan shift simulation runs that mode"
