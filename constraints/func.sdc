@@ -6,8 +6,9 @@ if {![info exists ::clk_period]} {
   set ::clk_period 9.09
 }
 create_clock -name clk -period $::clk_period [get_ports clk]
-# Setup uncertainty is 3% of the period, rounded up to the picosecond
-set_clock_uncertainty -setup [expr {ceil(30.0 * $::clk_period) / 1000.0}] [get_clocks clk]
+# Setup uncertainty is 3% of the period, rounded up to the picosecond, and never less than
+# the specification's 0.273 ns, which the clock-raise revision keeps at 115 MHz
+set_clock_uncertainty -setup [expr {max(0.273, ceil(30.0 * $::clk_period) / 1000.0)}] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # APB clock, asynchronous to clk
