@@ -19,7 +19,7 @@ include scripts/checks.mk
 # its equivalence proof, the early sign-off run and the floorplan check
 test:
 	signoff lock
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck-placed
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_1_gpl.def --out build/signoff/ci-early -j $(THREADS)

@@ -768,6 +768,16 @@ Sizes. The figures of the layout (cells after scan, clock tree and hold repair, 
 utilization) come from the run records in ``runs/``. The design is never padded or cut
 to meet the plan.
 
+RTL freeze
+==========
+
+The RTL is frozen at the revision with 48 BTIC entries, the registered AXI read beat and
+the training encode a cycle later. The outline is fixed with it at 3,680 x 920 um (die
+area 3,385,600 um\ :sup:`2`, core 3,659.52 x 895.86 um), which the first layout of that
+RTL fills to 51.8% (run record "First layout at 48 BTIC entries"). From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, and the clock-raise
+revision changes only standard cells on the routed database.
+
 Known limitations
 =================
 

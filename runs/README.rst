@@ -1,0 +1,56 @@
+Layout runs
+===========
+
+One row per run that decided something. Slack is at 110 MHz on the slow corner unless
+the column says otherwise. Overflow counts gcells over the router's adjusted capacity
+after repair. Area is standard cells (placement, without fill). Each run has its record
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - 000 first synthesis
+     - 64 and 48 entries
+     - synthesis
+     - +0.18 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.528 / 0.460 (synthesized)
+   * - 001 pair channels, before
+     - 64 entries
+     - global route
+     - +0.223
+     - 0
+     - +0.100
+     - 215
+     - not run
+     - 0.662
+   * - 001 pair channels, after
+     - 64 entries
+     - final, GDS
+     - +0.31 (extracted)
+     - 0
+     - +0.05 (fast)
+     - 0
+     - 0
+     - 0.662
+   * - 002 first layout at 48 entries
+     - 48 entries
+     - final, GDS, sign-off
+     - +0.85 (extracted)
+     - 0
+     - +0.08 (fast)
+     - 5
+     - 0
+     - 0.578
