@@ -10,6 +10,7 @@ export THREADS
 all: views
 
 include tools/tools.mk
+include tools/eco.mk
 include flow/flow.mk
 include flow/finish.mk
 include models/model.mk

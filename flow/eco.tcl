@@ -22,8 +22,9 @@ read_db $::env(ECO_FROM)
 set_extraction_rules_file $::env(RCX_RULES)
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 
-# Parasitics of the routed database come from sign-off's SPEF of each corner where
-# given, and are extracted here otherwise
+# Parasitics
+# Sign-off's SPEF of each corner is read where given, so that the round repairs what
+# sign-off sees. Otherwise the routed database is extracted here.
 if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_FAST)
@@ -37,8 +38,6 @@ set ::clk_period $::env(ECO_PERIOD)
 set ::test_inputs_free 1
 set ::clock_tree_built 1
 source $::env(SDC_FUNC)
-# Setup uncertainty is 3 % of the period
-set_clock_uncertainty -setup [expr {round(30 * $::clk_period) / 1000.0}] [get_clocks clk]
 
 # Slack before the round
 set summary $reports/${round}.rpt
@@ -49,6 +48,10 @@ report_worst_slack -max -digits 3 >> $summary
 report_tns -max -digits 3 >> $summary
 report_worst_slack -min -digits 3 >> $summary
 report_tns -min -digits 3 >> $summary
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format slack_only >> $summary
+  report_checks -path_delay min -scenes $corner -format slack_only >> $summary
+}
 
 # Cells before the round, with their masters and places
 set block [ord::get_db_block]
@@ -63,13 +66,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Sizing and buffering only, without pin swaps or copies, so the clock tree and the
-# logic stay as frozen. Hold keeps a margin near what the routed database ends with,
-# so that the round does not pad every end again.
+# Sizing and buffering only. Pin swaps, rebuilt cones, copied registers and the clock
+# tree moves of the last setup steps are all off, because the logic and the tree are
+# frozen. The setup margin covers the gap between this session's extraction and
+# sign-off's. Hold is repaired only where it misses, so that no round pads the ends
+# that the frozen database already meets.
+set_opt_config -keep_logic 1 -copy_registers off
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -sequence "sizeup,buffer" -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size,buffer" \
+  -skip_pin_swap -skip_gate_cloning -skip_last_gasp -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin 0.0 -hold_missed_only
 
 # Changed cells: new, resized or moved
 set changed [dict create]
@@ -115,12 +122,20 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
-repair_antennas sg13g2_antennanp -ratio_margin 30
-global_connect
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/${round}_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
-set_thread_count $::env(THREADS)
+
+# Antennas
+# Diodes and jumpers go only where a rerouted net breaks the rule. A repair with a margin
+# here would also rewire nets that the round never touched.
 set antennas [check_antennas -report_file $reports/${round}_antenna.rpt]
+for {set pass 1} {$antennas > 0 && $pass <= 3} {incr pass} {
+  repair_antennas sg13g2_antennanp
+  global_connect
+  detailed_route -output_drc $reports/${round}_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  set antennas [check_antennas -report_file $reports/${round}_antenna.rpt]
+}
+set_thread_count $::env(THREADS)
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
@@ -148,11 +163,15 @@ puts $handle "\nafter the round"
 puts $handle "cells before the round: [dict size $before]"
 puts $handle "changed or new cells: [dict size $changed]"
 puts $handle "removed cells: [llength $removed]"
-puts $handle "nets rerouted: [dict size $touched]"
+puts $handle "nets of the changed cells: [dict size $touched]"
 puts $handle "antenna violations: $antennas"
+if {![file exists $reports/${round}_drc.rpt]} {
+  error "the router wrote no report of its violations"
+}
 set drc [open $reports/${round}_drc.rpt]
-puts $handle "router DRC markers: [regexp -all -line {^\s*violation type} [read $drc]]"
+set markers [regexp -all -line {^\s*violation type} [read $drc]]
 close $drc
+puts $handle "router DRC markers: $markers"
 puts $handle "changed in every round so far: [dict size $every] ([format %.2f $share] %)"
 close $handle
 
@@ -170,6 +189,22 @@ foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -format end -group_path_count 5 >> $summary
   report_checks -path_delay min -scenes $corner -format end -group_path_count 5 >> $summary
 }
+
+# Verdict of the round, which the make rule reads to stop or go on
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set handle [open $eco_dir/$round.status w]
+puts $handle "setup [format %.3f $setup]"
+puts $handle "hold [format %.3f $hold]"
+puts $handle "changed [dict size $changed]"
+puts $handle "changed_total [dict size $every]"
+puts $handle "share_pct [format %.2f $share]"
+puts $handle "drc $markers"
+puts $handle "antennas $antennas"
+close $handle
 if {$share > 3.0} {
   error "ECO rounds changed [format %.2f $share] % of the cells, over the 3 % allowed"
+}
+if {$markers > 0 || $antennas > 0} {
+  error "round $round leaves $markers router markers and $antennas antenna violations"
 }

@@ -85,27 +85,43 @@ check-layout: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	@grep -E '^(clk|pclk|FAIL|clock skew check)' $(LAYOUT_REPORTS)/6_clock_skew.rpt
 	$(FINISH_ENV) $(PYTHON_EXE) scripts/check_topmetal2.py $(BUILD)/6_final.gds $(BUILD)/6_final.def
 
-# Clock-raise ECO rounds on the routed database, each from the last, at 115 MHz.
-# ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's parasitics of the last round.
+# Clock-raise ECO
+# Rounds of sizing and buffering on the frozen routed database at 115 MHz, each from the
+# last, until setup is met or ECO_ROUNDS have run. Each round's netlist is proved equal
+# to the RTL before the next starts. ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's
+# parasitics of the frozen database for the first round.
 ECO_PERIOD ?= 8.696
+ECO_ROUNDS ?= 3
+ECO_SETUP_MARGIN ?= 0.05
 ECO := $(BUILD)/eco
+ECO_START := $(BUILD)/6_final.odb
+ECO_FIRST_SPEF := $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST))
 
-eco: $(ECO)/eco1.odb
+eco: $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef
 
-$(ECO)/eco1.odb: $(BUILD)/6_final.odb flow/eco.tcl
-	$(call finish_stage,flow/eco.tcl,eco1,ECO_FROM=$< ECO_ROUND=eco1 ECO_PERIOD=$(ECO_PERIOD))
+$(ECO)/5_fill.odb: $(ECO_START) flow/eco.tcl $(SDC_FILES)
+	rm -rf $(ECO) && mkdir -p $(ECO) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	@from=$(ECO_START); spef="$(ECO_FIRST_SPEF)"; \
+	for number in $$(seq 1 $(ECO_ROUNDS)); do \
+		round=eco$$number; \
+		echo "$$round: flow/eco.tcl from $$from, log in $(LAYOUT_LOGS)/$$round.log"; \
+		$(FINISH_ENV) env $$spef ECO_FROM=$$from ECO_ROUND=$$round ECO_PERIOD=$(ECO_PERIOD) \
+			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(PNR) -exit flow/eco.tcl \
+			> $(LAYOUT_LOGS)/$$round.log 2>&1 || { tail -30 $(LAYOUT_LOGS)/$$round.log; exit 1; }; \
+		cat $(ECO)/$$round.status; \
+		$(MAKE) --no-print-directory eqcheck-eco ECO_DEF=$(ECO)/$$round.def \
+			EQUIV_ECO=$(ECO)/eqcheck/$$round || exit 1; \
+		from=$(ECO)/$$round.odb; spef=; \
+		if awk '$$1 == "setup" && $$2 >= 0 { met = 1 } END { exit !met }' $(ECO)/$$round.status; then break; fi; \
+	done; \
+	awk '$$1 == "setup" && $$2 < 0 { print "setup still missed after '"$$round"'"; exit 1 }' $(ECO)/$$round.status && \
+	cp $$from $@
 
-$(ECO)/eco2.odb: $(ECO)/eco1.odb flow/eco.tcl
-	$(call finish_stage,flow/eco.tcl,eco2,ECO_FROM=$< ECO_ROUND=eco2 ECO_PERIOD=$(ECO_PERIOD))
+# Final database, netlist, parasitics and GDS of the last round
+$(ECO)/6_final.odb: $(ECO)/5_fill.odb flow/finish.tcl
+	$(call finish_stage,flow/finish.tcl,eco_final,FINISH_FROM=$< FINAL=$(ECO)/6_final)
 
-$(ECO)/eco3.odb: $(ECO)/eco2.odb flow/eco.tcl
-	$(call finish_stage,flow/eco.tcl,eco3,ECO_FROM=$< ECO_ROUND=eco3 ECO_PERIOD=$(ECO_PERIOD))
+$(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.odb ;
 
-# Final database and GDS of a round: make build/icache/eco/eco1_final.gds
-$(ECO)/%_final.odb: $(ECO)/%.odb flow/finish.tcl
-	$(call finish_stage,flow/finish.tcl,$*_final,FINISH_FROM=$< FINAL=$(ECO)/$*_final)
-
-$(ECO)/%_final.def: $(ECO)/%_final.odb ;
-
-$(ECO)/%_final.gds: $(ECO)/%_final.def flow/gds.py
+$(ECO)/6_final.gds: $(ECO)/6_final.def flow/gds.py
 	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $< $@

@@ -28,8 +28,6 @@ proc report_slack {stage} {
   foreach period {9.09 8.696} {
     set ::clk_period $period
     source $::env(SDC_FUNC)
-    # Setup uncertainty is 3 % of the period
-    set_clock_uncertainty -setup [expr {round(30 * $period) / 1000.0}] [get_clocks clk]
     set handle [open $summary a]
     puts $handle "clk period $period ns"
     close $handle

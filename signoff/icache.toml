@@ -1,14 +1,12 @@
-include = "signoff/icache.limits.toml"
+include = ["signoff/icache.limits.toml", "signoff/revision-$revision.toml"]
+name = "icache-$revision"
 design = "design.json"
 
-# The layout folder can be pointed at a trial run with -D layout=FOLDER
+# The layout folder can be pointed at a trial run with -D layout=FOLDER, and the
+# clock-raise revision is judged with -D revision=eco
 [vars]
 layout = "build/icache"
-
-[files]
-synth = "$layout/synth/icache.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+revision = "base"
 
 # Kit SRAMs: data, predecode, and tag and BTIC words
 [[macro]]
@@ -19,14 +17,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
