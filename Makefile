@@ -28,9 +28,12 @@ test:
 	$(MAKE) four-state
 
 # Sign-off: the whole layout, the hand-off views, the own checks and the sign-off command
-signoff: views check-layout scan-sim four-state
+signoff: views check-layout scan-sim four-state eco
 	python3 scripts/check_floorplan.py $(BUILD)/2_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	@if grep -q "changed in every round so far: 0 " $(BUILD)/reports/eco*.rpt; then \
+		cmp $(BUILD)/6_final.def $(BUILD)/eco/6_final.def && echo "clock-raise revision: no cell changed, DEF equal to the 110 MHz one"; fi
+	signoff run signoff/$(DESIGN).toml -D revision=eco --out build/signoff/$(DESIGN)-eco -j $(THREADS)
 
 # The README's picture, committed: make runs/icache_layout.png after a final layout
 runs/icache_layout.png: $(BUILD)/6_final.def flow/picture.tcl

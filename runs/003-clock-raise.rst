@@ -82,3 +82,9 @@ design and frozen checks. The full sign-off run of the revision (bench, equivale
 layout, DRC and LVS) has not finished for this record. Its layout is the 110 MHz
 layout, so those checks can only repeat the 110 MHz run, but they have not been run on
 the revision itself.
+
+The frozen check cannot judge a round that changed nothing: it refuses a final layout
+that equals its start. That item stands in ``signoff/pending`` with the reason, and
+``make signoff`` compares the two DEFs byte for byte in its place while no round has
+changed a cell. We did not ask the round for an extra margin to make a change, since
+setup is met without one.

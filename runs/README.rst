@@ -54,3 +54,12 @@ beside this table.
      - 5
      - 0
      - 0.578
+   * - 003 clock raise, round eco1
+     - 48 entries, 8.696 ns
+     - ECO round, GDS
+     - +0.424 (sign-off, 115 MHz)
+     - 0
+     - +0.040 (fast)
+     - \-
+     - 0
+     - 0 cells changed

@@ -45,8 +45,15 @@ measured it; what is still open is listed in `signoff/pending` and below.
 
 In the whole sign-off run of the 110 MHz layout every check that finished passed but
 `exceptions`, which failed on an artefact of the run (the SDC was edited while it ran, see
-runs/002), and `record`, for which no `runs/signoff.csv` has been recorded yet. What is
-open is listed in `signoff/pending`.
+runs/002), and `record`, for which no `runs/signoff.csv` has been recorded yet. The DRC
+deck had not finished its last two rule sets when this revision was written, and every
+other set found nothing. What is open is listed in `signoff/pending`.
+
+The clock-raise revision is judged by `signoff run signoff/icache.toml -D revision=eco`.
+Its timing checks pass at 8.696 ns. Its `frozen` check cannot judge a round that changed
+no cell (it refuses a final layout equal to its start), so that item is a `tool:` row in
+`signoff/pending`, and the equivalence proof of the round (`make eqcheck-eco`) with a
+byte comparison of the two DEFs in `make signoff` stands in.
 
 ## Building
 
