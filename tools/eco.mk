@@ -1,11 +1,11 @@
 # Equivalence of a clock-raise ECO round with the frozen RTL, as the placed job does it.
 # The synthesis stages are only read: the netlist is frozen, so they are never remade here.
 ECO_DEF ?= $(BUILD)/eco/6_final.def
-EQUIV_ECO ?= $(BUILD)/eco/eqcheck/final
+EQUIV_ECO ?= $(BUILD)/eco/equiv/final
 
-.PHONY: eqcheck-eco
+.PHONY: equiv-eco
 
-eqcheck-eco: $(ECO_DEF) | $(SYNTH_NETLIST)
+equiv-eco: $(ECO_DEF) | $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_ECO) && mkdir -p $(EQUIV_ECO)/in
 	$(REFERENCE) --remove-port scan_out -o $(EQUIV_ECO)/in/ref.v --findings $(EQUIV_ECO)/ref.findings $(RTL_FILES)
 	DEF=$(ECO_DEF) NETLIST=$(EQUIV_ECO)/in/net.v DROP_PORTS=scan_out \

@@ -12,7 +12,7 @@ SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPS
 LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(SRAMS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
 
-.PHONY: synth eqcheck eqcheck-placed
+.PHONY: synth equiv equiv-placed
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -32,7 +32,7 @@ EQUIV_SYNTH := $(BUILD)/eqcheck/synth
 REFERENCE = $(SYNTH) ref --top $(DESIGN) $(foreach lib,$(LIBERTY),--lib $(lib))
 EQUIV_JOB = sed -e 's|@PLATFORM@|$(PLATFORM)|' -e 's|@SRAM_VIEWS@|$(SRAM_VIEWS)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml
 
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_SYNTH) && mkdir -p $(EQUIV_SYNTH)/in
 	$(REFERENCE) -o $(EQUIV_SYNTH)/in/ref.v --findings $(EQUIV_SYNTH)/ref.findings $(RTL_FILES)
 	cp $(SYNTH_NETLIST) $(EQUIV_SYNTH)/in/net.v
@@ -46,7 +46,7 @@ eqcheck: $(SYNTH_NETLIST)
 PLACED_DEF ?= $(BUILD)/2_1_gpl.def
 EQUIV_PLACED := $(BUILD)/eqcheck/placed
 
-eqcheck-placed: $(SYNTH_NETLIST) $(PLACED_DEF)
+equiv-placed: $(SYNTH_NETLIST) $(PLACED_DEF)
 	rm -rf $(EQUIV_PLACED) && mkdir -p $(EQUIV_PLACED)/in
 	$(REFERENCE) --remove-port scan_out -o $(EQUIV_PLACED)/in/ref.v --findings $(EQUIV_PLACED)/ref.findings $(RTL_FILES)
 	DEF=$(PLACED_DEF) NETLIST=$(EQUIV_PLACED)/in/net.v DROP_PORTS=scan_out \
