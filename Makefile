@@ -22,7 +22,7 @@ test:
 	signoff lock
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck-placed
+	$(MAKE) equiv-placed
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_1_gpl.def --out build/signoff/ci-early -j $(THREADS)
 	python3 scripts/check_floorplan.py $(BUILD)/2_1_gpl.def
 	$(MAKE) four-state

@@ -27,7 +27,7 @@ last one wrote. A round does the following:
 
 A round fails when the router leaves a marker, an antenna violation is left after three
 repairs, or the rounds so far have changed more than 3 % of the cells. After each round
-its netlist is proved equal to the RTL (``make eqcheck-eco``, the same job as for the
+its netlist is proved equal to the RTL (``make equiv-eco``, the same job as for the
 placed netlist). The rounds stop as soon as setup is met at 8.696 ns, and ``make eco``
 fails if it is still missed after the third. The last round then gets the same final
 stage and GDS as the 110 MHz database:

@@ -109,8 +109,8 @@ $(ECO)/5_fill.odb: $(ECO_START) flow/eco.tcl $(SDC_FILES)
 			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(PNR) -exit flow/eco.tcl \
 			> $(LAYOUT_LOGS)/$$round.log 2>&1 || { tail -30 $(LAYOUT_LOGS)/$$round.log; exit 1; }; \
 		cat $(ECO)/$$round.status; \
-		$(MAKE) --no-print-directory eqcheck-eco ECO_DEF=$(ECO)/$$round.def \
-			EQUIV_ECO=$(ECO)/eqcheck/$$round || exit 1; \
+		$(MAKE) --no-print-directory equiv-eco ECO_DEF=$(ECO)/$$round.def \
+			EQUIV_ECO=$(ECO)/equiv/$$round || exit 1; \
 		from=$(ECO)/$$round.odb; spef=; \
 		if awk '$$1 == "setup" && $$2 >= 0 { met = 1 } END { exit !met }' $(ECO)/$$round.status; then break; fi; \
 	done; \

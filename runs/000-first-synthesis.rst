@@ -26,4 +26,4 @@ After the paths that missed 115 MHz were shortened (AXI beat registered before t
 predecoder, BTIC training encoded a cycle later, tag parity checked in stage S), the
 48-entry RTL synthesized to 27,362 cells, 4,695 registers and 68 clock gates (synthesis
 of 03:06). Its netlist is proved equal to the RTL by the equivalence job of
-``make eqcheck`` (exit 0, 13 s).
+``make equiv`` (exit 0, 13 s).

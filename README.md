@@ -52,7 +52,7 @@ other set found nothing. What is open is listed in `signoff/pending`.
 The clock-raise revision is judged by `signoff run signoff/icache.toml -D revision=eco`.
 Its timing checks pass at 8.696 ns. Its `frozen` check cannot judge a round that changed
 no cell (it refuses a final layout equal to its start), so that item is a `tool:` row in
-`signoff/pending`, and the equivalence proof of the round (`make eqcheck-eco`) with a
+`signoff/pending`, and the equivalence proof of the round (`make equiv-eco`) with a
 byte comparison of the two DEFs in `make signoff` stands in.
 
 ## Building
