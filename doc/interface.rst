@@ -242,7 +242,10 @@ An SLVERR or DECERR response on any beat of a burst marks the whole line faulted
 sets STATUS.AXI_ERR. The line is never made valid in the cache. Groups of the line that
 were delivered from the fill buffer before the failing beat arrived come without a
 fault. From then on, the first instruction delivered from the line has ``instr_fault``
-set and ``instr_data`` = 0, and it is the last valid slot until a redirect. A 32-bit
+set and ``instr_data`` = 0, and it is the last valid slot until a redirect. This
+includes an instruction in a group whose beat has not arrived yet: it is delivered with
+the fault without waiting for the rest of the burst, so the bus may hold the remaining
+beats back for as long as it likes. A 32-bit
 instruction whose second half lies in the faulted line is that instruction, with its own
 PC. The core is expected to redirect to its trap handler. After that redirect a fetch of
 the same line requests it again.

@@ -430,7 +430,9 @@ and sets STATUS.AXI_ERR. No beat from the failed one on is written to the arrays
 the line never becomes valid, so nothing of it is ever read from them. Groups forwarded
 before the failing beat arrived go on without a fault. From then on the first
 instruction delivered from the line has ``instr_fault`` set and data 0, and nothing more
-is delivered until the next redirect. A pending BTIC allocation that captures a faulted
+is delivered until the next redirect. The fault belongs to the whole line, so a fetch that
+waits for a group whose beat has not arrived yet takes the fault as soon as the failing
+beat is seen, without waiting for the rest of the burst. A pending BTIC allocation that captures a faulted
 group is cancelled.
 
 Protocol models
