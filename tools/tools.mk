@@ -18,9 +18,15 @@ LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
+SYNTH_INPUTS := tools/synth.tcl design.json $(RTL_FILES) constraints/func.sdc constraints/common.sdc
+
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) constraints/func.sdc constraints/common.sdc
+# Redone when the content of an input changes, through the digest rule of flow/flow.mk
+$(SYNTH_DIR)/inputs.digest: $(SYNTH_INPUTS) FORCE
+	$(call input_digest,$(SYNTH_INPUTS),$(SYNTH) $(PLATFORM) $(SRAM_VIEWS) $(THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.digest
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) tools/synth.tcl design.json $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
