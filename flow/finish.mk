@@ -25,6 +25,33 @@ final: $(BUILD)/6_final.odb $(BUILD)/6_final_layout.png
 gds: $(BUILD)/6_final.gds
 views: $(HANDOFF)
 
+# Input digests, as for the stages before them. The DEF of the stage before stands for
+# its database, whose bytes differ from run to run.
+CTS_INPUTS := $(BUILD)/2_place.def flow/cts.tcl $(SDC_FILES)
+ROUTE_INPUTS := $(BUILD)/3_cts.def flow/route.tcl $(SDC_FILES)
+FINAL_INPUTS := $(BUILD)/5_fill.def flow/finish.tcl
+VIEW_INPUTS := $(BUILD)/6_final.def flow/finish.tcl $(SDC_FILES)
+GDS_INPUTS := $(BUILD)/6_final.def flow/gds.py
+FINAL_PICTURE_INPUTS := $(BUILD)/6_final.def flow/picture.tcl
+
+$(BUILD)/3_cts.digest: $(CTS_INPUTS) FORCE
+	$(call input_digest,$(CTS_INPUTS),$(FINISH_ENV))
+
+$(BUILD)/5_fill.digest: $(ROUTE_INPUTS) FORCE
+	$(call input_digest,$(ROUTE_INPUTS),$(FINISH_ENV))
+
+$(BUILD)/6_final.digest: $(FINAL_INPUTS) FORCE
+	$(call input_digest,$(FINAL_INPUTS),$(FINISH_ENV))
+
+$(VIEWS)/views.digest: $(VIEW_INPUTS) FORCE
+	$(call input_digest,$(VIEW_INPUTS),$(FINISH_ENV))
+
+$(BUILD)/6_final_gds.digest: $(GDS_INPUTS) FORCE
+	$(call input_digest,$(GDS_INPUTS),$(FINISH_ENV))
+
+$(BUILD)/6_final_picture.digest: $(FINAL_PICTURE_INPUTS) FORCE
+	$(call input_digest,$(FINAL_PICTURE_INPUTS),$(LAYOUT_ENV))
+
 # One stage of the layout tool, with extra settings in $(3). A failed run leaves no
 # database behind.
 define finish_stage
@@ -34,33 +61,34 @@ define finish_stage
 endef
 
 # Clock trees
-$(BUILD)/3_cts.odb: $(BUILD)/2_place.odb flow/cts.tcl $(SDC_FILES)
+$(BUILD)/3_cts.odb: $(BUILD)/3_cts.digest
 	rm -f $@ $(@:.odb=.def)
 	$(call finish_stage,flow/cts.tcl,3_cts)
 	@head -12 $(LAYOUT_REPORTS)/3_cts.rpt
 
 # Global route, detailed route and fill. Global route stops on any overflow, so the
 # detailed router only ever starts from a clean global route.
-$(BUILD)/5_fill.odb: $(BUILD)/3_cts.odb flow/route.tcl $(SDC_FILES)
+$(BUILD)/5_fill.odb: $(BUILD)/5_fill.digest
 	rm -f $@ $(BUILD)/4_1_groute.odb $(BUILD)/4_route.odb
 	$(call finish_stage,flow/route.tcl,4_route)
 	@cat $(LAYOUT_REPORTS)/4_route.rpt
 	@grep -E '^(clk period|worst slack)' $(LAYOUT_REPORTS)/5_fill_slack.rpt
 
-$(BUILD)/4_route.odb $(BUILD)/4_1_groute.odb: $(BUILD)/5_fill.odb ;
+$(BUILD)/3_cts.def: $(BUILD)/3_cts.odb ;
+$(BUILD)/4_route.odb $(BUILD)/4_1_groute.odb $(BUILD)/5_fill.def: $(BUILD)/5_fill.odb ;
 
 # Final database, netlist and parasitics
-$(BUILD)/6_final.odb: $(BUILD)/5_fill.odb flow/finish.tcl
+$(BUILD)/6_final.odb: $(BUILD)/6_final.digest
 	rm -f $@
 	$(call finish_stage,flow/finish.tcl,6_final)
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
 
 # Hand-off views, each in a session of its own
-$(VIEWS)/icache.lef: $(BUILD)/6_final.odb flow/finish.tcl
+$(VIEWS)/icache.lef: $(VIEWS)/views.digest
 	$(call finish_stage,flow/finish.tcl,6_view_abstract,FINISH_VIEW=abstract)
 
-$(VIEWS)/icache_%.lib: $(BUILD)/6_final.odb flow/finish.tcl $(SDC_FILES)
+$(VIEWS)/icache_%.lib: $(VIEWS)/views.digest
 	$(call finish_stage,flow/finish.tcl,6_view_$*,FINISH_VIEW=$*)
 
 $(VIEWS)/constraints/func.sdc: $(SDC_FILES) constraints/shift.sdc
@@ -68,15 +96,15 @@ $(VIEWS)/constraints/func.sdc: $(SDC_FILES) constraints/shift.sdc
 	cp constraints/*.sdc $(dir $@)
 
 # Pictures of the routed block
-$(BUILD)/6_final_layout.png: $(BUILD)/6_final.def flow/picture.tcl
+$(BUILD)/6_final_layout.png: $(BUILD)/6_final_picture.digest
 	@echo "pictures of $<"
-	@$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(BUILD)/6_final PICTURE_DEMAND=0 \
+	@$(LAYOUT_ENV) PICTURE_DEF=$(BUILD)/6_final.def PICTURE_STEM=$(BUILD)/6_final PICTURE_DEMAND=0 \
 		$(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/6_final_picture.log 2>&1
 	test -s $@
 
 # GDS
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
-	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $< $@
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@
 
 # Layout checks: clock arrivals on the extracted layout, and nothing above Metal5
 check-layout: $(BUILD)/6_final.def $(BUILD)/6_final.gds
@@ -99,7 +127,23 @@ ECO_FIRST_SPEF := $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_
 
 eco: $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef
 
-$(ECO)/5_fill.odb: $(ECO_START) flow/eco.tcl $(SDC_FILES)
+# The digests stay outside the ECO folder, which every new set of rounds empties
+ECO_INPUTS := $(BUILD)/6_final.def flow/eco.tcl $(SDC_FILES)
+ECO_SETTINGS := $(FINISH_ENV) ECO_PERIOD=$(ECO_PERIOD) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ECO_FIRST_SPEF)
+ECO_FINAL_INPUTS := $(ECO)/5_fill.odb flow/finish.tcl
+ECO_GDS_INPUTS := $(ECO)/6_final.def flow/gds.py
+
+$(BUILD)/eco_rounds.digest: $(ECO_INPUTS) FORCE
+	$(call input_digest,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(BUILD)/eco_final.digest: $(ECO_FINAL_INPUTS) FORCE
+	$(call input_digest,$(ECO_FINAL_INPUTS),$(FINISH_ENV))
+
+$(BUILD)/eco_gds.digest: $(ECO_GDS_INPUTS) FORCE
+	$(call input_digest,$(ECO_GDS_INPUTS),$(FINISH_ENV))
+
+$(ECO)/5_fill.odb: $(BUILD)/eco_rounds.digest
 	rm -rf $(ECO) && mkdir -p $(ECO) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	@from=$(ECO_START); spef="$(ECO_FIRST_SPEF)"; \
 	for number in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -118,10 +162,10 @@ $(ECO)/5_fill.odb: $(ECO_START) flow/eco.tcl $(SDC_FILES)
 	cp $$from $@
 
 # Final database, netlist, parasitics and GDS of the last round
-$(ECO)/6_final.odb: $(ECO)/5_fill.odb flow/finish.tcl
-	$(call finish_stage,flow/finish.tcl,eco_final,FINISH_FROM=$< FINAL=$(ECO)/6_final)
+$(ECO)/6_final.odb: $(BUILD)/eco_final.digest
+	$(call finish_stage,flow/finish.tcl,eco_final,FINISH_FROM=$(ECO)/5_fill.odb FINAL=$(ECO)/6_final)
 
 $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.odb ;
 
-$(ECO)/6_final.gds: $(ECO)/6_final.def flow/gds.py
-	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $< $@
+$(ECO)/6_final.gds: $(BUILD)/eco_gds.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(ECO)/6_final.def $@

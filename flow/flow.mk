@@ -47,7 +47,7 @@ ci-flow: $(BUILD)/2_1_gpl.odb
 # their content changes, so a file that is touched but unchanged redoes nothing.
 define input_digest
 	@mkdir -p $(dir $@)
-	@{ md5sum $(1) && echo '$(LAYOUT_ENV)'; } > $@.new
+	@{ md5sum $(1) && echo '$(or $(2),$(LAYOUT_ENV))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
