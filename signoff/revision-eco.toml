@@ -24,3 +24,7 @@ keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 [[goal]]
 figure = "period_ns"
 max = 8.696
+
+# Power and IR drop from the workload run at the raised clock
+[power]
+workload = "test=workload,seed=1 +period_ns=8.696"
