@@ -61,6 +61,8 @@ This takes the limits of the 110 MHz block unchanged, sets ``clk_period`` to 8.6
 the functional mode, and adds a ``[frozen]`` table against the 110 MHz DEF. It keeps
 the logic, the pins and their order, the outline and the clock tree, and it lets cells
 move. The configuration also has a goal of a period of at most 8.696 ns, so a run that
-reads the 110 MHz clock fails.
+reads the 110 MHz clock fails. Power and IR drop take their activity from the workload
+run at the raised clock (``+period_ns=8.696``), because sign-off refuses a workload
+that runs ``clk`` slower than the mode it signs off.
 
 No RTL or testbench patch is needed, so this folder holds no patch.
