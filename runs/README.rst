@@ -4,7 +4,9 @@ Layout runs
 One row per run that decided something. Slack is at 110 MHz on the slow corner unless
 the column says otherwise. Overflow counts gcells over the router's adjusted capacity
 after repair. Area is standard cells (placement, without fill). Each run has its record
-beside this table.
+beside this table. ``signoff.csv`` holds the main figures of the latest recorded sign-off
+runs of both revisions. The sign-off command writes it (``signoff run ... --record``), and
+it is committed as written.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +65,12 @@ beside this table.
      - \-
      - 0
      - 0 cells changed
+   * - 004 whole sign-off, both revisions
+     - 48 entries, 9.09 and 8.696 ns
+     - sign-off
+     - +0.817 / +0.423 (sign-off)
+     - 0
+     - +0.040 (fast)
+     - 5
+     - 0 (main deck), extra sets timed out
+     - 0.578

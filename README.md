@@ -23,37 +23,47 @@ change needs a reason from a report, a review or a failing test. The outline is 
 3,680 x 920 um (die area 3,385,600 um2), with a core of 3,659.52 x 895.86 um.
 
 The block is **not signed off** yet. The table gives each target with the run that
-measured it; what is still open is listed in `signoff/pending` and below.
+measured it. Sign-off figures come from the runs of run record 004 (signoff 1.6d,
+`--record`, figures in `runs/signoff.csv`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 110 MHz (9.09 ns) | +0.818 ns | sign-off, runs/002 |
-| core clock after the timing ECO | 115 MHz (8.696 ns), at most 3% of instances changed | +0.424 ns with 0 cells changed in one round | runs/003 |
-| hold, fast corner | 0 ns | +0.040 ns | sign-off, runs/002 |
-| hit latency, request to instruction port | 5 cycles at most | 4 cycles | bench `test=latency` |
-| sustained hit throughput | at least 190 per 100 cycles | 195 | bench `test=workload` |
-| utilization, scan-inserted cells and SRAMs over the core | 52% | 51.8% | runs/002 |
+| core clock, setup at the slow corner with 5% OCV | 110 MHz (9.09 ns) | +0.817 ns | sign-off, runs/004 |
+| core clock after the timing ECO | 115 MHz (8.696 ns), at most 3% of instances changed | +0.423 ns with 0 cells changed in one round | sign-off, runs/003 and runs/004 |
+| hold, fast corner | 0 ns | +0.040 ns | sign-off, runs/004 |
+| hit latency, request to instruction port | 5 cycles at most | 4 cycles | sign-off `bench`, runs/004 |
+| sustained hit throughput | at least 190 per 100 cycles | 195 | sign-off `bench`, runs/004 |
+| utilization, scan-inserted cells and SRAMs over the core | 52% | 51.8% | own floorplan check, runs/002 and runs/004 |
 | outline | 4:1 | 3,680 x 920 um | runs/002 |
-| clock skew along the strip | 0.6 ns at most | 0.246 ns slow, 0.119 ns fast | own skew script, runs/002 |
-| port registers from the mean arrival | 0.4 ns at most (own budget) | 0.199 ns slow, 0.079 ns fast | own skew script, runs/002 |
-| static IR drop per rail | 3% | 0.21% (2.5 mV) on VDD and VSS | sign-off `ir`, runs/002 |
-| size | about 29,000 cells | 27,362 cells synthesized, 35,712 after scan and clock tree | runs/000, runs/002 |
-| routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met, 0 router markers | own top-metal check, runs/002 |
-| LVS and DRC | clean, no waiver | LVS passed; DRC see below | sign-off `lvs`, `drc` |
-| mutants caught | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off `coverage` |
+| clock skew along the strip | 0.6 ns at most | 0.246 ns slow, 0.119 ns fast | own skew script, runs/004 |
+| port registers from the mean arrival | 0.4 ns at most (own budget) | 0.199 ns slow, 0.079 ns fast | own skew script, runs/004 |
+| static IR drop per rail | 3% | 0.21% (2.51 mV) at 110 MHz, 0.22% (2.63 mV) at 115 MHz | sign-off `ir`, runs/004 |
+| power, workload at the typical corner | none | 55.97 mW at 110 MHz, 58.46 mW at 115 MHz | sign-off `power`, runs/004 |
+| size | about 29,000 cells | 27,350 cells synthesized (sign-off `size`, runs/004), 35,712 after scan and clock tree (runs/002) | runs/002 and runs/004 |
+| routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met, 0 router markers | own top-metal check, runs/004 |
+| LVS and DRC | clean, no waiver | LVS passed; DRC see below | sign-off `lvs`, `drc`, runs/004 |
+| mutants caught | 85% of all, 70% in control | 29 of 30, 20 of 20 | sign-off `mutants`, runs/004 |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off `coverage`, runs/004 |
 
-In the whole sign-off run of the 110 MHz layout every check that finished passed but
-`exceptions`, which failed on an artefact of the run (the SDC was edited while it ran, see
-runs/002), and `record`, for which no `runs/signoff.csv` has been recorded yet. The DRC
-deck had not finished its last two rule sets when this revision was written, and every
-other set found nothing. What is open is listed in `signoff/pending`.
+The whole sign-off runs of both revisions (runs/004) passed 28 checks each, every one
+but `drc` and, in the 115 MHz revision, `frozen`. The passed checks include
+equivalence, crossings, timing in both modes at both corners, power, IR drop, LVS, the
+testbench on RTL and both netlists, coverage and mutants. The drc check stopped on its
+time-out of 180 minutes while two of the kit's six extra rule sets (extra front-end
+rules and the latch-up rules LU.c and LU.c1) were still running. The main deck and the
+other four extra sets found no marker, and a drc run without the extra rules, as at a
+release, passed for both revisions. Both drc items stand in `signoff/pending`.
 
 The clock-raise revision is judged by `signoff run signoff/icache.toml -D revision=eco`.
-Its timing checks pass at 8.696 ns. Its `frozen` check cannot judge a round that changed
-no cell (it refuses a final layout equal to its start), so that item is a `tool:` row in
+Its `frozen` check cannot judge a round that changed no cell (it refuses a final layout
+equal to its start, also in signoff 1.6d), so that item is a `tool:` row in
 `signoff/pending`, and the equivalence proof of the round (`make equiv-eco`) with a
-byte comparison of the two DEFs in `make signoff` stands in.
+byte comparison of the two DEFs in `make signoff` stands in. Until a round changes a
+cell, the revision can reach SIGNOFF OPEN at best, not PASS.
+
+The mutant that holds bit 7 of the data byte parity errors at 0 survives, because no
+port can make a parity error in bytes 1 to 7 and the testbench may not reach inside the
+design (see `tb/README.rst`, Limits of the checks).
 
 ## Building
 
@@ -66,7 +76,7 @@ and the layout platform through `FLOW_HOME`.
 |---|---|
 | `make test` | the CI test: lock, design, testbench, coverage and mutants; synthesis through global placement; equivalence of the placed netlist with the RTL; the early sign-off run; the floorplan check; the four-state reset check |
 | `make` | the whole layout and the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC under `build/icache/` |
-| `make signoff` | the layout, the views, the own checks (floorplan, clock skew, top metal, scan shift, four-state) and the sign-off command |
+| `make signoff` | the layout, the views, the own checks (floorplan, clock skew, top metal, scan shift, four-state) and the sign-off command for both revisions; over three hours each, most of it in the drc extra rules |
 | `make eco` | the 115 MHz timing ECO rounds on the routed 110 MHz database (`eco/README.rst`) |
 | `make model` | the two Murphi models of the refill protocol and the fetch pipeline (outside CI) |
 
