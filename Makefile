@@ -13,6 +13,8 @@ include tools/tools.mk
 include tools/eco.mk
 include flow/flow.mk
 include flow/finish.mk
+include flow/fix.mk
+include tools/fix.mk
 include flow/pictures.mk
 include flow/views.mk
 include flow/reports.mk

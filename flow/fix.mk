@@ -1,0 +1,71 @@
+# Fix revision: the parity refetch fix of the next stepping, made as a functional ECO on
+# the routed 110 MHz database. The frozen RTL and testbench stay as they are. Make applies
+# the fix's patch to a copy of them, synthesizes the copy (tools/fix.mk), finds the
+# smallest change to the routed netlist that gives it the new function
+# (flow/eco_patch.py), and makes it on the database (flow/eco_function.tcl).
+
+FIX := $(BUILD)/fix
+FIX_PATCH := eco/parity-refetch.patch
+FIX_DESIGN := eco/design-fix.json
+FIX_SOURCE := $(FIX)/src
+FIX_RTL_FILES := $(addprefix $(FIX_SOURCE)/,$(RTL_FILES))
+FIX_BENCH_FILES := $(sort $(wildcard tb/*))
+FIX_SYNTH_DIR := $(FIX)/synth
+FIX_SYNTH_NETLIST := $(FIX_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: fix fix-source
+
+fix: $(FIX)/6_final.gds $(FIX)/6_final.v $(FIX)/6_final.spef
+fix-source: $(FIX_SOURCE)/applied
+
+# Patched copy of the RTL and the testbench
+$(FIX)/source.digest: $(FIX_PATCH) $(RTL_FILES) $(FIX_BENCH_FILES) FORCE
+	$(call input_digest,$(FIX_PATCH) $(RTL_FILES) $(FIX_BENCH_FILES),patch -p1)
+
+$(FIX_SOURCE)/applied: $(FIX)/source.digest
+	rm -rf $(FIX_SOURCE) && mkdir -p $(FIX_SOURCE)
+	cp -r rtl tb $(FIX_SOURCE)/
+	patch -p1 -s -d $(FIX_SOURCE) < $(FIX_PATCH)
+	touch $@
+
+$(FIX_RTL_FILES): $(FIX_SOURCE)/applied ;
+
+# Edits on the routed netlist
+FIX_PATCH_INPUTS := $(FIX_SYNTH_NETLIST) $(BUILD)/6_final.v flow/eco_patch.py
+
+$(FIX)/patch.digest: $(FIX_PATCH_INPUTS) FORCE
+	$(call input_digest,$(FIX_PATCH_INPUTS),$(FINISH_ENV))
+
+$(FIX)/patch.tcl: $(FIX)/patch.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/eco_patch.py $(FIX_SYNTH_NETLIST) $(BUILD)/6_final.v fix $@ $(FIX)/patch.rpt \
+		|| { rm -f $@; exit 1; }
+
+# The ECO on the routed database, its final database and GDS
+FIX_ECO_INPUTS := $(FIX)/patch.tcl $(BUILD)/6_final.def flow/eco_function.tcl $(SDC_FILES)
+FIX_FINAL_INPUTS := $(FIX)/5_fill.def flow/finish.tcl
+FIX_GDS_INPUTS := $(FIX)/6_final.def flow/gds.py
+
+$(FIX)/eco.digest: $(FIX_ECO_INPUTS) FORCE
+	$(call input_digest,$(FIX_ECO_INPUTS),$(FINISH_ENV))
+
+$(FIX)/final.digest: $(FIX_FINAL_INPUTS) FORCE
+	$(call input_digest,$(FIX_FINAL_INPUTS),$(FINISH_ENV))
+
+$(FIX)/gds.digest: $(FIX_GDS_INPUTS) FORCE
+	$(call input_digest,$(FIX_GDS_INPUTS),$(FINISH_ENV))
+
+$(FIX)/5_fill.odb: $(FIX)/eco.digest
+	rm -f $@ $(FIX)/5_fill.def
+	$(call finish_stage,flow/eco_function.tcl,fix_eco,ECO_FROM=$(BUILD)/6_final.odb ECO_PATCH=$(FIX)/patch.tcl ECO_DIR=$(FIX) ECO_NAME=fix_eco)
+	@sed -n '1,8p' $(LAYOUT_REPORTS)/fix_eco.rpt | cut -c1-160
+
+$(FIX)/5_fill.def: $(FIX)/5_fill.odb ;
+
+$(FIX)/6_final.odb: $(FIX)/final.digest
+	rm -f $@
+	$(call finish_stage,flow/finish.tcl,fix_final,FINISH_FROM=$(FIX)/5_fill.odb FINAL=$(FIX)/6_final)
+
+$(FIX)/6_final.def $(FIX)/6_final.v $(FIX)/6_final.spef: $(FIX)/6_final.odb ;
+
+$(FIX)/6_final.gds: $(FIX)/gds.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(FIX)/6_final.def $@
