@@ -179,3 +179,26 @@ plan and the routed 64-entry layout of that run. No high-severity fault was foun
      - The limit is 3% of 1.08 V (32.4 mV), and the figure comes from sign-off on the routed layout.
      - Sign-off ir on the routed layout
      - fixed
+
+Limitation fixed after release 1.0
+==================================
+
+Release 1.0 listed the case below among its known limitations. Its severity for the
+block's use in an automotive MCU led to a fix for the next stepping, made as the fix
+revision (*Instruction cache specification*, section Fix revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - L1
+     - A locked way's line takes a parity error while another line's refetch waits behind an open burst. The waiting register holds one line, so the second line is invalidated with no refetch, comes back as an ordinary miss into an unlocked way (or only from the fill buffer with every way locked), and its locked way stays invalid with nothing in STATUS to show it. A locked interrupt or safety routine loses its deterministic fetch after two parity errors close together.
+     - high
+     - Fix revision: the parity request is held off while the refetch register is taken, so the line stays valid, its group is read again once the refill is idle, and the error is then refetched into its own way. Release 1.0 keeps the fault, listed under Known limitations. Made as a functional ECO of one gate on the 110 MHz database.
+     - ``test=parity`` (last case, also ``test=parity_wait``) in the fix revision's testbench, which fails on the frozen RTL (``make fix-test-frozen``)
+     - fixed in the fix revision

@@ -387,10 +387,18 @@ cycle                                       rest is dropped.
 parity error while a fill is open           The group is dropped. The refetch is issued after
                                             the open burst's last beat, into the way that
                                             failed, and the group is delivered from it.
-parity error while another line's refetch   The error is reported and its line invalidated,
-waits                                       without a refetch of its own. The group comes
-                                            after an ordinary miss of its line, which is
-                                            never filled into a locked way.
+parity error while another line's refetch   Fix revision: the group is dropped and the error
+waits                                       is not reported yet. Its line stays valid, and
+                                            the group is read again once the refill is idle.
+                                            The error is then reported (STATUS.PARITY_ERR,
+                                            ERR_ADDR, ERR_COUNT + 1) and the line refetched
+                                            into its own way, locked or not. If the core has
+                                            left the line by then, the error is reported on
+                                            the next fetch of it. Release 1.0: the error is
+                                            reported at once and its line invalidated
+                                            without a refetch. The group comes after an
+                                            ordinary miss of its line, which is never filled
+                                            into a locked way.
 parity error on a group of a cancelled      Not possible: groups of a cancelled fill are no
 fill                                        longer forwarded.
 AXI error on a cancelled fill               STATUS.AXI_ERR is set. No instruction carries the

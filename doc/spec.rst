@@ -383,10 +383,14 @@ address tag. Only the tag compare follows the 5.4 ns tag read in stage A. On an 
 the group is dropped, the line is invalidated at once and refetched into the same way, locked or
 not, and fetch restarts at the dropped group once the refetch has brought it in. The
 refetch waits in a one-entry register while another burst is open, so a redirect cannot
-lose it, and it goes before any other miss. A further parity error while one waits is
-reported and invalidates its line, but the register is taken, so that line has no
-refetch of its own. Its group is read again, misses and is filled as an ordinary miss
-(see Known limitations). An invalidate drops a waiting refetch. STATUS.PARITY_ERR is
+lose it, and it goes before any other miss. In the frozen RTL, a further parity error
+while one waits is reported and invalidates its line, but the register is taken, so that
+line has no refetch of its own. Its group is read again, misses and is filled as an
+ordinary miss (see Known limitations). The fix revision (see Fix revision) takes no
+action on such an error. The line stays valid and the group is dropped as before, and
+stage S reads it again once the refill is idle. The error is then found again and handled
+as a first one, so the line is refetched into its own way. An invalidate drops a waiting
+refetch. STATUS.PARITY_ERR is
 set, ERR_ADDR takes the line address and ERR_COUNT counts up. The instruction stream
 shows nothing but the delay.
 
@@ -817,7 +821,28 @@ the training encode a cycle later. The outline is fixed with it at 3,680 x 920 u
 area 3,385,600 um\ :sup:`2`, core 3,659.52 x 895.86 um), which the first layout of that
 RTL fills to 51.8% (run record "First layout at 48 BTIC entries"). From the freeze on, an
 RTL change needs a reason from a report, a review or a failing test, and the clock-raise
-revision changes only standard cells on the routed database.
+revision changes only standard cells on the routed database. A functional change is made
+as the fix revision is, with the RTL change as a patch and an ECO on the routed database.
+
+Fix revision
+============
+
+The fix revision corrects the parity refetch fault of the frozen RTL for the next
+stepping (see Parity refetch and Known limitations). It is made under the same rule as
+the clock raise. The frozen RTL, testbench and scripts stay as they are, so make still
+rebuilds the 110 MHz database of release 1.0. The change is a patch (``eco/``) that make
+applies to a copy of the RTL and the testbench, and an ECO script on the routed 110 MHz
+database.
+
+The RTL change is one gate. The parity request of stage S is held off while the refetch
+register is taken. Ports, registers and every other behaviour stay as *Instruction cache
+interface* gives them, and no register is added. The ECO finds the one net of the routed
+netlist whose replacement gives the patched function, adds one OR gate on it with the
+refetch register's output, and reroutes the three nets it touches. The cells, clock
+tree, pins and outline of the 110 MHz database are otherwise unchanged, and the result is
+proved equal to the patched RTL. The revision has its own sign-off configuration with
+the block's limits, judged at 110 MHz against the 110 MHz database. The build, the
+search for the net and the results are described in *Clock-raise and fix revisions*.
 
 Known limitations
 =================
@@ -841,12 +866,15 @@ Known limitations
 * Only one burst is outstanding and there is no prefetch, so straight code that leaves
   a line misses at its end. The array writes of a fill take up to every other cycle
   from a sequential fetch that hits on other lines.
-* A parity error that comes while another line's refetch waits invalidates its line
-  but gets no refetch, because the waiting register holds one line. The line comes
-  back as an ordinary miss into the pseudo-LRU victim. If it was in a locked way, it is
-  filled into an unlocked way, or only served from the fill buffer when every way is
-  locked, and the locked way stays invalid until software reloads it with its LOCK bit
-  cleared.
+* In the 110 MHz and clock-raise revisions (release 1.0), a parity error that comes
+  while another line's refetch waits invalidates its line but gets no refetch, because
+  the waiting register holds one line. The line comes back as an ordinary miss into the
+  pseudo-LRU victim. If it was in a locked way, it is filled into an unlocked way, or
+  only served from the fill buffer when every way is locked, and the locked way stays
+  invalid until software reloads it with its LOCK bit cleared. The fix revision does not
+  have this fault. There, such an error is reported only when its group is read again
+  after the waiting refetch, so a core that leaves the line before then finds the error
+  on its next fetch of it.
 * Parity covers the SRAM contents only. The valid bits, pseudo-LRU, BTIC entries,
   queue and fill buffer are flops without protection, and byte parity finds single
   errors per byte, not double ones.

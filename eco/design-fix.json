@@ -70,8 +70,7 @@
       "+test=invalidate +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_apb +seed=1",
-      "+test=regs +seed=1",
-      "+test=parity_wait +seed=1"
+      "+test=regs +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

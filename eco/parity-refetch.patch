@@ -71,41 +71,52 @@ index df40ef8..75f9d56 100644
    assign start = start_parity | ((state == REFILL_IDLE) & ~write_pending & ~parity_pending & fetch_req & miss_request);
    assign start_group = start_parity ? parity_pending_group : miss_group;
 diff --git a/tb/README.rst b/tb/README.rst
-index 5a56eb3..746883d 100644
+index 5a56eb3..b4cf25d 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -72,7 +72,7 @@ Running
- 
- .. code-block:: sh
- 
--   tb/run.sh verilator              # build once, run all twelve runs
-+   tb/run.sh verilator              # build once, run all thirteen runs
-    tb/run.sh verilator btic regs    # some of them
-    tb/run.sh simulator latency      # four-state
-    START_STATE=3 tb/run.sh simulator reset_core reset_apb
-@@ -162,6 +162,13 @@ Runs
-                                                   a second model for set 0, which also holds the park loop
- 12  ``+test=random +seed=2 +backpressure``        run 3 with another seed and its code in the low window,
+@@ -128,7 +128,8 @@ Runs
+                                                   miss's victim (M4); then a data error in every way of every
+                                                   set, set 0 with the park loop moved to set 1, each read
+                                                   again while its refetch waits behind a burst held at its
+-                                                  first beat; STATUS, ERR_ADDR and ERR_COUNT checked
++                                                  first beat; STATUS, ERR_ADDR and ERR_COUNT checked; at the
++                                                  end the case of ``+test=parity_wait``
+ 7   ``+test=axi_error +seed=1``                   SLVERR and DECERR on each beat of the wrap, a refetch after
+                                                   each fault, slow beats under the handler's redirect (M3), each
+                                                   failed line visited whole afterwards (exactly one more burst),
+@@ -164,6 +165,13 @@ Runs
                                                    ``instr_ready`` high 35% of the time, long stalls and slow AXI
-+13  ``+test=parity_wait +seed=1``                 a data error in a line of a fully locked set, found while the
-+                                                  refetch of another line's data error waits behind a burst
-+                                                  held at its first beat, only the first error reported until
-+                                                  that burst ends, both lines refetched after it, the locked
-+                                                  one into its own way (no burst on later visits, each round
-+                                                  after a miss elsewhere has taken the fill buffer), LOCK,
-+                                                  STATUS, ERR_ADDR and ERR_COUNT checked
  === ============================================= =============================================================
  
++``+test=parity_wait +seed=1`` runs the last case of run 6 alone. A data error in a line
++of a fully locked set is found while the refetch of another line's data error waits
++behind a burst held at its first beat. Only the first error may be reported until that
++burst ends, and then both lines are refetched, the locked one into its own way. In three
++rounds, each after a miss elsewhere has taken the fill buffer, every locked line hits
++with no burst, and LOCK, STATUS, ERR_ADDR and ERR_COUNT are checked.
++
  Runs 9 and 10 cannot start the cache from a random state in Verilator. The four-state
+ simulator runs them so with ``START_STATE``.
+ 
+@@ -189,5 +197,8 @@ The bench does not check:
+ * scan: ``scan_en``, ``test_mode`` and ``scan_in`` stay 0,
+ * unknown values in Verilator, which has two states, so those checks act in the
+   simulator only,
++* the second parity error of ``parity_wait`` in a set with only some ways locked, where
++  a line that lost its refetch would come back into an unlocked way and still hit, and
++  that the group was read while the first refetch waited, which no port shows,
+ * ``BTIC_ENTRIES`` other than its default. The BTIC runs assume no size within 48 to 64,
+   but only the default is built.
 diff --git a/tb/icache_tb.sv b/tb/icache_tb.sv
-index f939242..9cbd85c 100644
+index f939242..d7cf2c8 100644
 --- a/tb/icache_tb.sv
 +++ b/tb/icache_tb.sv
-@@ -1459,6 +1459,110 @@ module icache_tb;
+@@ -1459,6 +1459,111 @@ module icache_tb;
      check_all_registers();
    endtask
  
-+  // Run 13, a second parity error while the first line's refetch waits behind an open burst.
++  // End of run 6, and run parity_wait alone: a second parity error while the first line's refetch
++  // waits behind an open burst.
 +  // Line B sits in a locked way of a fully locked set, so a line that lost its refetch could
 +  // only be served from the fill buffer, and a miss on another line in between makes every
 +  // later visit of B show as a burst.
@@ -135,7 +146,7 @@ index f939242..9cbd85c 100644
 +    power_on();
 +    enable_cache();
 +    start_core(park);
-+    wait_executions(park, 3);
++    wait_executions(park, u_core.executions(park) + 3);
 +
 +    // A and B filled with a data error, then B's set filled and every way locked
 +    reg_write(REG_ERR_INJECT, INJECT_DATA);
@@ -212,26 +223,16 @@ index f939242..9cbd85c 100644
    // A miss whose stream jumps from its critical group, or the next one, over a failing beat to
    // a later group of the wrap. The jump is a c.j or jal, which the cache follows itself, or a
    // taken branch that is not predicted, so the core redirects to the target. The failing beat
-@@ -2212,6 +2316,7 @@ module icache_tb;
+@@ -2211,7 +2316,11 @@ module icache_tb;
+       "backpressure": test_random(1);
        "btic": test_btic();
        "straddle": test_straddle();
-       "parity": test_parity();
+-      "parity": test_parity();
++      "parity": begin
++        test_parity();
++        test_parity_wait();
++      end
 +      "parity_wait": test_parity_wait();
        "axi_error": test_axi_error();
        "invalidate": test_invalidate();
        "reset_core": test_reset_core();
-diff --git a/tb/run.sh b/tb/run.sh
-index fed8fb8..4f8b59f 100755
---- a/tb/run.sh
-+++ b/tb/run.sh
-@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
- mode=${1:-verilator}
- [ $# -gt 0 ] && shift
- 
--# The twelve runs, named as in tb/README.rst
--all_runs="workload latency random backpressure btic straddle parity axi_error invalidate reset_core reset_apb regs"
-+# The thirteen runs, named as in tb/README.rst
-+all_runs="workload latency random backpressure btic straddle parity axi_error invalidate reset_core reset_apb regs parity_wait"
- runs=${*:-$all_runs}
- period=${PERIOD_NS:-9.09}
- build=${BUILD_DIR:-build/tb}

@@ -13,7 +13,7 @@ FIX_BENCH_FILES := $(sort $(wildcard tb/*))
 FIX_SYNTH_DIR := $(FIX)/synth
 FIX_SYNTH_NETLIST := $(FIX_SYNTH_DIR)/$(DESIGN).v
 
-.PHONY: fix fix-source
+.PHONY: fix fix-source fix-test-frozen check-eco-patch-bad
 
 fix: $(FIX)/6_final.gds $(FIX)/6_final.v $(FIX)/6_final.spef
 fix-source: $(FIX_SOURCE)/applied
@@ -69,3 +69,27 @@ $(FIX)/6_final.def $(FIX)/6_final.v $(FIX)/6_final.spef: $(FIX)/6_final.odb ;
 
 $(FIX)/6_final.gds: $(FIX)/gds.digest
 	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(FIX)/6_final.def $@
+
+# The fix's test on the frozen RTL: the patched testbench with the RTL of release 1.0.
+# This passes only when run 6 fails there on the locked line of its last case.
+fix-test-frozen: $(FIX_SOURCE)/applied
+	rm -rf $(FIX)/frozen && mkdir -p $(FIX)/frozen
+	cp -r rtl $(FIX_SOURCE)/tb $(FIX)/frozen/
+	@echo "run 6 of the patched testbench on the frozen RTL, log in $(FIX)/frozen/run.log"
+	@if BUILD_DIR=$(abspath $(FIX)/frozen/build) $(FIX)/frozen/tb/run.sh verilator parity > $(FIX)/frozen/run.log 2>&1; then \
+		echo "fix-test-frozen: run 6 passes on the frozen RTL, so the test does not show the fault"; exit 1; fi
+	@grep -q "locked line .* left its way" $(FIX)/frozen/build/parity.log || \
+		{ tail -20 $(FIX)/frozen/run.log; echo "fix-test-frozen: run 6 failed for another reason"; exit 1; }
+	@grep -E "ERROR|BENCH" $(FIX)/frozen/build/parity.log
+
+# The patch search on a bad input: the new netlist with a second, unrelated change (its
+# first nand2 made a nor2), which no single net can take. This passes only when the
+# search stops.
+check-eco-patch-bad: $(FIX_SYNTH_NETLIST) $(BUILD)/6_final.v
+	mkdir -p $(FIX)/bad
+	awk '/^  sg13g2_nand2_1 / && !done { sub("sg13g2_nand2_1", "sg13g2_nor2_1"); done = 1 } { print }' \
+		$(FIX_SYNTH_NETLIST) > $(FIX)/bad/icache.v
+	@if $(FINISH_ENV) $(PYTHON_EXE) flow/eco_patch.py $(FIX)/bad/icache.v $(BUILD)/6_final.v bad \
+		$(FIX)/bad/patch.tcl $(FIX)/bad/patch.rpt > $(FIX)/bad/run.log 2>&1; then \
+		echo "check-eco-patch-bad: a patch was found for two unrelated changes"; exit 1; fi
+	@grep -x "eco_patch: no single net of the layout can take the change; the patch needs a copied cone" $(FIX)/bad/run.log
