@@ -42,7 +42,7 @@ reports: $(addprefix reports-,$(REPORT_REVISIONS))
 
 reports-base: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.spef $(VIEWS)/icache_slow.lib $(VIEWS)/icache_fast.lib $(REPORT_SCRIPTS)
 reports-eco: $(ECO)/6_final.odb $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO_VIEWS)/icache_slow.lib $(ECO_VIEWS)/icache_fast.lib $(REPORT_SCRIPTS)
-reports-fix reports-fix-8696: $(FIX)/6_final.odb $(FIX)/6_final.v $(FIX)/6_final.spef $(REPORT_SCRIPTS)
+reports-fix reports-fix-8696: $(FIX)/6_final.odb $(FIX)/6_final.v $(FIX)/6_final.spef $(FIX_VIEWS)/icache_slow.lib $(FIX_VIEWS)/icache_fast.lib $(REPORT_SCRIPTS)
 
 $(addprefix reports-,$(REPORT_REVISIONS)):
 	rm -rf $(REPORT_OUT) && mkdir -p $(REPORT_OUT)/logs

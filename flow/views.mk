@@ -1,4 +1,4 @@
-# Hand-off views of both revisions and their own check
+# Hand-off views of every revision and their own check
 # The Makefile includes this after flow/finish.mk, whose final stages and ECO it reads.
 
 VIEWS := $(BUILD)/6_final_views
@@ -10,10 +10,14 @@ HANDOFF := $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef \
 ECO_HANDOFF := $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef \
 	$(ECO_VIEWS)/icache.lef $(ECO_VIEWS)/icache_slow.lib $(ECO_VIEWS)/icache_fast.lib \
 	$(ECO_VIEWS)/icache_func.sdc $(ECO_VIEWS)/icache_shift.sdc $(addprefix $(ECO_VIEWS)/constraints/,$(VIEW_SDC))
+FIX_VIEWS := $(FIX)/6_final_views
+FIX_HANDOFF := $(FIX)/6_final.gds $(FIX)/6_final.v $(FIX)/6_final.spef \
+	$(FIX_VIEWS)/icache.lef $(FIX_VIEWS)/icache_slow.lib $(FIX_VIEWS)/icache_fast.lib \
+	$(FIX_VIEWS)/icache_func.sdc $(FIX_VIEWS)/icache_shift.sdc $(addprefix $(FIX_VIEWS)/constraints/,$(VIEW_SDC))
 
 .PHONY: views check-views check-views-bad
 
-views: $(HANDOFF) $(ECO_HANDOFF)
+views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF)
 
 # The thread count changes no view, so it stays out of their digests
 VIEW_SETTINGS := $(filter-out THREADS=% ROUTE_THREADS=%,$(FINISH_ENV))
@@ -53,6 +57,7 @@ endef
 
 $(eval $(call revision_views,$(BUILD)/6_final,6))
 $(eval $(call revision_views,$(ECO)/6_final,eco,$(ECO_PERIOD)))
+$(eval $(call revision_views,$(FIX)/6_final,fix))
 
 # Own check of the views
 # Each revision and corner has a flat session on the routed block and then a Liberty
@@ -61,7 +66,7 @@ $(eval $(call revision_views,$(ECO)/6_final,eco,$(ECO_PERIOD)))
 # folder, $(2) the revisions as name:stem:views and $(3) the corners.
 VIEW_CHECKS := $(BUILD)/checks/views
 VIEW_CHECK_TOOL := openroad -exit -no_splash -threads 1
-VIEW_REVISIONS := base:$(BUILD)/6_final:$(VIEWS) eco:$(ECO)/6_final:$(ECO_VIEWS)
+VIEW_REVISIONS := base:$(BUILD)/6_final:$(VIEWS) eco:$(ECO)/6_final:$(ECO_VIEWS) fix:$(FIX)/6_final:$(FIX_VIEWS)
 
 define view_sessions
 	@rm -rf $(1) && mkdir -p $(1)
@@ -85,7 +90,8 @@ define view_sessions
 endef
 view_judge = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --corners "$(3)" $(1) $(2)
 
-check-views: $(HANDOFF) $(ECO_HANDOFF) $(BUILD)/6_final.def $(ECO)/6_final.def scripts/check_views.tcl scripts/check_views.py
+check-views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF) $(BUILD)/6_final.def $(ECO)/6_final.def $(FIX)/6_final.def \
+		scripts/check_views.tcl scripts/check_views.py
 	$(call view_sessions,$(VIEW_CHECKS),$(VIEW_REVISIONS),slow fast)
 	$(call view_judge,$(VIEW_CHECKS),$(VIEW_REVISIONS),slow fast)
 
