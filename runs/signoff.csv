@@ -29,3 +29,18 @@ icache-eco,setup_slack_ns,0.315031
 icache-eco,synth_cells,27350
 icache-eco,timed_endpoints,21512
 icache-eco,wire_length_um,3.38546e+06
+icache-fix,bench_hit_ipc_x100,195
+icache-fix,bench_hit_latency_cycles,4
+icache-fix,cell_area_um2,596054
+icache-fix,core_area_um2,3.27842e+06
+icache-fix,die_area_um2,3.3856e+06
+icache-fix,excepted_endpoints,1852
+icache-fix,exceptions,18
+icache-fix,hold_slack_ns,0.026437
+icache-fix,max_delays_ns,49.09
+icache-fix,period_ns,9.09
+icache-fix,power_mw,56.1536
+icache-fix,setup_slack_ns,0.704266
+icache-fix,synth_cells,27104
+icache-fix,timed_endpoints,21512
+icache-fix,wire_length_um,3.38555e+06
