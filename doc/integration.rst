@@ -5,7 +5,8 @@ Integration notes
 The ``icache`` block is a hard macro of 3,680 x 920 um on IHP SG13G2. The MCU places
 one copy per core, with the core's pipeline to the south and the flash controller and bus
 matrix to the north. One layout serves two speed grades, 110 MHz for the stepping that
-ships now and 115 MHz for the next. These notes list what the chip must provide and
+ships now and 115 MHz for the next. The next stepping also takes the fix revision, which
+corrects a parity refetch fault with one gate on the same layout. These notes list what the chip must provide and
 respect. The ports and registers are specified in *Instruction cache interface*, and the
 design in *Instruction cache specification*.
 
@@ -51,8 +52,11 @@ final layout with ``write_sdc`` and name the reference register of each budget i
 so any timer reads them. Every view is rebuilt by ``make`` when the content of its
 inputs changes.
 
-``make check-views`` holds the views to the routed block at both corners and for both
-revisions. The LEF's pins must equal the final DEF's in name, direction, layer, edge and
+The clock-raise and fix revisions get the same set of files under ``build/icache/eco/``
+and ``build/icache/fix/``, each with its own ``6_final_views/``.
+
+``make check-views`` holds the views to the routed block at both corners and for every
+revision. The LEF's pins must equal the final DEF's in name, direction, layer, edge and
 shape. Each budgeted port is then timed twice against the same budgets, once through
 the Liberty view and once flat on the routed block with its SPEF, and the two slacks
 must agree. The view may read at most 0.01 ns more slack than the block, because more
@@ -75,7 +79,8 @@ The clock-raise revision gets the same set of files under ``build/icache/eco/``,
 own views in ``build/icache/eco/6_final_views/`` and an SDC whose core clock runs at
 8.696 ns.
 
-The slack in the table comes from the sign-off runs of release 1.0 (run record 007).
+The slack in the table comes from the sign-off runs of release 1.1 (run record 010),
+which equal those of release 1.0 (run record 007) for the first two rows.
 
 =========== ============ ================================ ============== ==============
 grade       ``clk``      database                         setup, slow    hold, fast
@@ -84,13 +89,30 @@ base        110 MHz      ``build/icache/6_final.*``       +0.709 ns      +0.026 
             (9.09 ns)                                     (icache-base)  (icache-base)
 clock raise 115 MHz      ``build/icache/eco/6_final.*``   +0.315 ns      +0.026 ns
             (8.696 ns)                                    (icache-eco)   (icache-eco)
+fix         110 MHz      ``build/icache/fix/6_final.*``   +0.704 ns      +0.026 ns
+            (9.09 ns)                                     (icache-fix)   (icache-fix)
 =========== ============ ================================ ============== ==============
 
 In run record 007 the ECO round changed no cell, because the 110 MHz database already
 meets 8.696 ns. The two DEFs are byte-equal, so both grades have the same layout until
 a round changes a cell. The 110 MHz revision is signed off. The 115 MHz revision passes
-every check but ``frozen``, which cannot judge a round that changed nothing. The open
-items are listed in the README, section Release 1.0.
+every check but ``frozen``, which cannot judge a round that changed nothing.
+
+Fix revision
+------------
+
+The fix revision (*Instruction cache specification*, section Fix revision) is the
+110 MHz database with one OR gate added and three nets rerouted. Its outline, pins, pin
+order, SRAMs, cell placement and clock tree are those of release 1.0, which the sign-off
+``frozen`` check holds, so the chip floorplan and the abstract do not change. Its
+abstract LEF is the same file as release 1.0's. Its Liberty views differ from release
+1.0's by at most 3 ps at the slow corner, and at the fast corner by at most 0.06 ns, in
+the minimum period of ``clk`` (3.666 to 3.725 ns), because the new gate lies on an
+internal path. Ports and registers behave as before, except for a parity error that
+meets a waiting refetch (*Instruction cache interface*, corner cases). Its views are in
+``build/icache/fix/``, and its timing at 8.696 ns is in ``make reports``
+(``signoff-fix-8696``). The sign-off figures of every revision are in run record 010, and
+the open items in the README, section Release 1.1.
 
 Placement
 =========

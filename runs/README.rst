@@ -5,7 +5,7 @@ One row per run that decided something. Slack is at 110 MHz on the slow corner u
 the column says otherwise. Overflow counts gcells over the router's adjusted capacity
 after repair. Area is standard cells (placement, without fill). Each run has its record
 beside this table. ``signoff.csv`` holds the main figures of the latest recorded sign-off
-runs of both revisions. The sign-off command writes it (``signoff run ... --record``), and
+runs of every revision. The sign-off command writes it (``signoff run ... --record``), and
 it is committed as written.
 
 .. list-table::
@@ -114,6 +114,33 @@ it is committed as written.
      - 48 entries, 9.09 and 8.696 ns
      - sign-off, SIGNOFF PASS (base), OPEN (eco, frozen)
      - +0.709 / +0.315 (sign-off)
+     - 0
+     - +0.026 (sign-off, fast)
+     - 0
+     - 0 (main deck; extra sets left out)
+     - 0.574
+   * - 008 fix revision, functional ECO of one gate
+     - 48 entries, patched RTL, 9.09 ns
+     - final, GDS, sign-off (not recorded)
+     - +0.704 (sign-off), +0.336 at 8.696 ns (reports)
+     - 0
+     - +0.026 (sign-off, fast)
+     - 0
+     - 0 (main deck), 0 router markers
+     - 0.574
+   * - 009 drc alone, extra rule sets on the release 1.0 GDS
+     - 48 entries (layout of 007)
+     - sign-off drc
+     - \-
+     - \-
+     - \-
+     - \-
+     - DRC009
+     - 0.574
+   * - 010 release 1.1, whole sign-off of three revisions
+     - 48 entries, 9.09 and 8.696 ns, fix
+     - sign-off, SIGNOFF PASS (base, fix), OPEN (eco, frozen)
+     - +0.709 / +0.315 / +0.704 (sign-off)
      - 0
      - +0.026 (sign-off, fast)
      - 0
