@@ -5,7 +5,7 @@ BUILD := build/$(DESIGN)
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test model signoff
+.PHONY: all test model signoff drc-extra
 
 all: views
 
@@ -58,6 +58,15 @@ signoff: views check-views check-layout scan-sim four-state eco fix fix-source e
 	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; wait $$fix; fix_status=$$?; \
 	cat $(SIGNOFF_OUT)/$(DESIGN)-base.out $(SIGNOFF_OUT)/$(DESIGN)-eco.out $(SIGNOFF_OUT)/$(DESIGN)-fix.out; \
 	test $$base_status -eq 0 && test $$eco_status -eq 0 && test $$fix_status -eq 0
+
+# The kit's extra DRC rule sets on the 110 MHz GDS, in a drc-only run of their own (about
+# five hours on four otherwise idle cores, run record 009). DRC_EXTRA_LAYOUT may name a
+# copy of a released layout folder.
+DRC_EXTRA_LAYOUT ?= $(BUILD)
+
+drc-extra: $(DRC_EXTRA_LAYOUT)/6_final.gds $(DRC_EXTRA_LAYOUT)/6_final.def
+	signoff run signoff/$(DESIGN)-drc-extra.toml --only drc -D layout=$(DRC_EXTRA_LAYOUT) \
+		--out $(SIGNOFF_OUT)/drc-extra -j 4
 
 # The README's picture, committed: make runs/icache_layout.png after a final layout
 runs/icache_layout.png: $(BUILD)/6_final.def flow/picture.tcl

@@ -101,18 +101,18 @@ every check but ``frozen``, which cannot judge a round that changed nothing.
 Fix revision
 ------------
 
-The fix revision (*Instruction cache specification*, section Fix revision) is the
-110 MHz database with one OR gate added and three nets rerouted. Its outline, pins, pin
-order, SRAMs, cell placement and clock tree are those of release 1.0, which the sign-off
-``frozen`` check holds, so the chip floorplan and the abstract do not change. Its
-abstract LEF is the same file as release 1.0's. Its Liberty views differ from release
-1.0's by at most 3 ps at the slow corner, and at the fast corner by at most 0.06 ns, in
-the minimum period of ``clk`` (3.666 to 3.725 ns), because the new gate lies on an
-internal path. Ports and registers behave as before, except for a parity error that
-meets a waiting refetch (*Instruction cache interface*, corner cases). Its views are in
-``build/icache/fix/``, and its timing at 8.696 ns is in ``make reports``
-(``signoff-fix-8696``). The sign-off figures of every revision are in run record 010, and
-the open items in the README, section Release 1.1.
+The fix revision (*Instruction cache specification*, section Fix revision) is the 110
+MHz database with one OR gate added and three nets rerouted (the router also moved one
+neighbouring wire aside). Its outline, pins, pin order, SRAMs, cell placement and clock
+tree are those of release 1.0, which the sign-off ``frozen`` check holds, so the chip
+floorplan and the abstract do not change. Its abstract LEF is the same file as release
+1.0's. Its Liberty views differ from release 1.0's by at most 3 ps at the slow corner,
+and at the fast corner by at most 0.06 ns, in the minimum period of ``clk`` (3.666 to
+3.725 ns), because the new gate lies on an internal path. Ports and registers behave as
+before, except for a parity error that meets a waiting refetch (*Instruction cache
+interface*, corner cases). Its views are in ``build/icache/fix/``, and its timing at
+8.696 ns is in ``make reports`` (``signoff-fix-8696``). The sign-off figures of every
+revision are in run record 010, and the open items in the README, section Release 1.1.
 
 Placement
 =========

@@ -7,7 +7,8 @@ that hits costs no cycle. It reads one 64-bit group per cycle and hands the core
 instructions per cycle through a four-entry queue. Misses are filled over a 64-bit AXI4
 read master, and the control registers sit on APB3 in their own clock. The block is
 hardened flat on IHP SG13G2 with 12 of the kit's SRAMs, closed at 110 MHz, with a timing
-ECO that raises it to 115 MHz.
+ECO that raises it to 115 MHz and a functional ECO (the fix revision) for the next
+stepping.
 
 ![Floorplan of the final layout: the 12 SRAMs by role and the standard cells coloured by unit, without wiring (make runs/icache_floorplan.png)](runs/icache_floorplan.png)
 
@@ -34,8 +35,8 @@ followed by a run of each revision with `--release` (run record 010, figures in
   with no refetch, so a line of a locked way left that way. Now the error is held off
   until the refill is idle and then refetched into its own way. The change is one gate
   in the RTL (`eco/parity-refetch.patch`) and one OR gate (`fix_cell_1`) on the routed
-  110 MHz database, with three nets rerouted and nothing else moved, which the
-  `frozen` check holds. Run 6 of the testbench has the new case, which fails on the
+  110 MHz database. Only the wiring of four nets changed (the three it touches and one
+  that the router moved aside), and no cell moved, which the `frozen` check holds. Run 6 of the testbench has the new case, which fails on the
   frozen RTL (`make fix-test-frozen`, run record 008).
 * The **115 MHz revision (icache-eco) is not signed off**: SIGNOFF OPEN on `frozen`
   alone, and FAIL with the release bars, which allow no open item. The base already
@@ -114,6 +115,7 @@ and the layout platform through `FLOW_HOME`.
 | `make margin-study` | each layout stage's endpoint slack against the sign-off run's, for the repair margins |
 | `make eco` | the 115 MHz timing ECO rounds on the routed 110 MHz database (`eco/README.rst`) |
 | `make fix` | the fix revision: the patched copy, its synthesis, the patch search and the ECO on the routed 110 MHz database (`eco/README.rst`); `make equiv-fix` proves it, `make fix-test-frozen` runs its test on the frozen RTL |
+| `make drc-extra` | the kit's extra DRC rule sets on the 110 MHz GDS, in a drc-only run of their own (about five hours, run record 009) |
 | `make model` | the two Murphi models of the refill protocol and the fetch pipeline (outside CI) |
 
 `tb/run.sh` runs the testbench in Verilator or in the four-state simulator.
