@@ -25,7 +25,8 @@ Release 1.1 is commit 3c719f2. It adds the fix revision to the two revisions of 
 1.0, whose RTL, scripts and 110 MHz layout it leaves unchanged. Every figure below comes
 from `make signoff` on a clean checkout of that commit with `SIGNOFF_FLAGS=--record`,
 followed by a run of each revision with `--release` (run record 010, figures in
-`runs/signoff.csv`). Later commits change only documents and records.
+`runs/signoff.csv`). Later commits change only documents and records, and add the target
+`make drc-extra`, which changes no build result.
 
 * The **110 MHz revision (icache-base) is signed off**: SIGNOFF PASS, also with the
   release bars.
