@@ -135,7 +135,7 @@ it is committed as written.
      - \-
      - \-
      - \-
-     - DRC009
+     - 0 in every finished set, the latch-up set LU.c unfinished
      - 0.574
    * - 010 release 1.1, whole sign-off of three revisions
      - 48 entries, 9.09 and 8.696 ns, fix

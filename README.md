@@ -46,6 +46,8 @@ followed by a run of each revision with `--release` (run record 010, figures in
   `signoff/pending`, with `make equiv-eco` and a byte comparison of the DEFs standing in.
 * The kit's extra DRC rule sets are left out of sign-off (`[decks] extra_rules = false`).
   They ran once on the release 1.0 GDS in a drc-only run of their own (run record 009).
+  The main deck and five of the six extra sets found no marker, and the latch-up set
+  (LU.c, LU.c1) had not finished after 300 minutes, when the run was stopped.
 
 The 110 MHz database of release 1.0 ships as it is: commit 1d6dfd9 still rebuilds its
 DEF byte for byte. The outline is 3,680 x 920 um (die area 3,385,600 um2), with a core of
@@ -66,15 +68,16 @@ DEF byte for byte. The outline is 3,680 x 920 um (die area 3,385,600 um2), with 
 | power, workload at the typical corner | none | 56.15 mW at 110 MHz (base and fix), 58.64 mW at 115 MHz | sign-off `power`, run record 010 |
 | size | about 29,000 cells | 27,350 cells synthesized, 35,278 after scan, clock tree and repair (fix: one more) | sign-off `size`, run records 005 and 010 |
 | routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met, 0 router markers, 0 gcells over capacity | own top-metal check, run record 010 |
-| LVS and DRC | clean, no waiver | LVS passed; DRC main deck 0 markers; extra rule sets on the release 1.0 GDS in run record 009 | sign-off `lvs`, `drc`, run records 009 and 010 |
+| LVS and DRC | clean, no waiver | LVS passed; DRC main deck 0 markers; on the release 1.0 GDS five extra sets 0 markers, the latch-up set unfinished | sign-off `lvs`, `drc`, run records 009 and 010 |
 | mutants caught | 85% of all, 70% in control | 29 of 30, 20 of 20 (each revision) | sign-off `mutants`, run record 010 |
 | coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off `coverage`, run record 010 |
 
 Open items and known limits:
 
 * `icache-eco:frozen` (`tool:` row in `signoff/pending`), as above.
-* The extra DRC rule sets are not part of sign-off, and run record 009 says which of
-  them finished on the release 1.0 GDS.
+* The extra DRC rule sets are not part of sign-off. On the release 1.0 GDS the latch-up
+  set (LU.c, LU.c1) had not finished after 300 minutes, so its markers are unknown, and
+  it has not run to its end on any layout of this block (run records 006 and 009).
 * The mutant that holds bit 7 of the data byte parity errors at 0 survives in every
   revision, because no port can make a parity error in bytes 1 to 7 and the testbench
   may not reach inside the design. This and the other limits of the testbench are in
