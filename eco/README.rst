@@ -164,7 +164,7 @@ Sign-off
 --------
 
 The revision has its own configuration, ``signoff/icache-fix.toml``, with the block's
-limits and the shared settings (``signoff/icache-common.toml``). Its design file names
+limits and the common settings (``signoff/icache-common.toml``). Its design file names
 the patched copy, so the testbench, coverage, mutants and the ``rtl`` check judge the
 changed RTL, and ``equiv`` compares the final netlist with the new synthesis. It is
 signed off at 110 MHz with a goal of a period of at most 9.09 ns. Its ``[frozen]`` table
