@@ -32,6 +32,9 @@ DATA_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 PREDECODE_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SMALL_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
+SPARE_FLOP_INPUTS = {"D", "SCD", "SCE", "CLK", "RESET_B"}
+SPARE_TIES = {"CLK": "sg13g2_tielo", "SCE": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi",
+              "D": "sg13g2_tie", "SCD": "sg13g2_tie"}
 
 misses = []
 
@@ -358,7 +361,7 @@ def main():
         miss("layers: the supply grid has shapes on TopMetal2")
 
     # Scan chains
-    check_chains(design, masters)
+    spares = check_chains(design, masters)
 
     if misses:
         for text in misses:
@@ -366,7 +369,8 @@ def main():
         print(f"check_floorplan: {len(misses)} misses in {def_path}")
         return 1
     print(f"check_floorplan: {def_path} meets the floorplan and scan targets "
-          f"(utilization {utilization:.1f} %, {len(macro_boxes)} SRAMs, {len(design['pins'])} pins, nine chains)")
+          f"(utilization {utilization:.1f} %, {len(macro_boxes)} SRAMs, {len(design['pins'])} pins, nine chains, "
+          f"{spares} spare flops)")
     return 0
 
 
@@ -429,8 +433,11 @@ def check_chains(design, masters):
                         pending.append(pins_on[(instance, outputs[0])])
         return found
 
-    scan_flops = {name for name, c in components.items() if "SCD" in masters[c["master"]]["pins"]}
-    plain_flops = [name for name, c in components.items() if re.match(r"sg13g2_df", c["master"])]
+    spare_flops = check_spare_flops(design, masters, pins_on, direction)
+    scan_flops = {name for name, c in components.items()
+                  if "SCD" in masters[c["master"]]["pins"] and name not in spare_flops}
+    plain_flops = [name for name, c in components.items()
+                   if re.match(r"sg13g2_df", c["master"]) and name not in spare_flops]
     if plain_flops:
         miss(f"scan: {len(plain_flops)} flops have no scan twin, such as {plain_flops[0]}")
     for name in sorted(scan_flops) + [n for n, c in components.items() if c["master"].startswith(CLOCK_GATES)]:
@@ -445,6 +452,10 @@ def check_chains(design, masters):
         flops = []
         while True:
             reached = next_in_chain(net) if net else []
+            spare = [i for i, _ in reached if i in spare_flops]
+            if spare:
+                miss(f"scan: chain {chain} runs into the spare flop {spare[0]}")
+                break
             if len(reached) != 1:
                 miss(f"scan: chain {chain} forks or stops after {len(flops)} flops")
                 break
@@ -471,6 +482,45 @@ def check_chains(design, masters):
     core_lengths = lengths[:8]
     if core_lengths and max(core_lengths) - min(core_lengths) > CHAIN_SPREAD:
         miss(f"scan: clk chains are unbalanced, {min(core_lengths)} to {max(core_lengths)} flops")
+    return len(spare_flops)
+
+
+def check_spare_flops(design, masters, pins_on, direction):
+    """Spare flops must hold still: clock and scan enable tied low, reset tied high, Q unloaded."""
+    components = design["components"]
+    nets = design["nets"]
+    spare_flops = {name for name, c in components.items() if name.startswith("spare_")
+                   and (re.match(r"sg13g2_(s?df|dl[hl])", c["master"]) or re.match(r"spare_c\d+_s?df", name))}
+
+    def tie_driver(net):
+        drivers = [(i, p) for i, p in nets.get(net, [])
+                   if (i == "PIN" and design["pins"][p]["direction"] != "OUTPUT")
+                   or (i != "PIN" and direction(i, p) != "INPUT")]
+        if len(drivers) != 1 or drivers[0][0] == "PIN":
+            return None
+        master = components[drivers[0][0]]["master"]
+        return master if master in ("sg13g2_tielo", "sg13g2_tiehi") else None
+
+    for name in sorted(spare_flops):
+        master = masters[components[name]["master"]]
+        inputs = {p for p, d in master["pins"].items() if d == "INPUT"}
+        if inputs != SPARE_FLOP_INPUTS:
+            miss(f"scan: spare flop {name} is a {components[name]['master']}, not a scan flop with reset")
+            continue
+        for pin, tie in SPARE_TIES.items():
+            net = pins_on.get((name, pin))
+            driver = tie_driver(net) if net else None
+            if net is None:
+                miss(f"scan: spare flop {name} has {pin} unconnected")
+            elif driver is None or not driver.startswith(tie):
+                kind = {"sg13g2_tielo": "tie-low", "sg13g2_tiehi": "tie-high"}.get(tie, "tie")
+                miss(f"scan: spare flop {name} has {pin} on {net}, which is not driven by a {kind} cell")
+        for pin in [p for p, d in master["pins"].items() if d == "OUTPUT"]:
+            loads = [(i, p) for i, p in nets.get(pins_on.get((name, pin)), [])
+                     if (i == "PIN" and design["pins"][p]["direction"] == "OUTPUT") or (i != "PIN" and direction(i, p) == "INPUT")]
+            if loads:
+                miss(f"scan: spare flop {name} drives {len(loads)} loads from {pin}")
+    return spare_flops
 
 
 if __name__ == "__main__":

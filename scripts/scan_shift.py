@@ -13,6 +13,10 @@ CHAINS = 9
 BENCH = "tests/scan/scan_shift_tb.sv"
 PASS_LINE = "scan shift: all 9 chains pass"
 HEADER = ["chain", "clock", "in", "out", "length", "x", "span", "(um)"]
+SPARE_FLOP_INPUTS = {"D", "SCD", "SCE", "CLK", "RESET_B"}
+SPARE_TIES = {"CLK": "sg13g2_tielo", "SCE": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi",
+              "D": "sg13g2_tie", "SCD": "sg13g2_tie"}
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 
 
 def fail(message):
@@ -42,14 +46,98 @@ def read_table(path):
     return lengths
 
 
-def count_flops(netlist):
-    scan = 0
-    plain = []
+def plain_name(name):
+    return name.strip().lstrip("\\").strip()
+
+
+def read_ports(text):
+    """Input, output and inout names of each module in Verilog text."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+    modules = {}
+    for name, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.S | re.M):
+        ports = {}
+        for direction, names in re.findall(r"\b(input|output|inout)\b(?:\s+(?:wire|reg))?\s*(?:\[[^\]]*\])?([^;()]*)", body):
+            for port in names.split(","):
+                if port.strip():
+                    ports[plain_name(port)] = direction
+        modules[name] = ports
+    return modules
+
+
+def read_netlist(netlist):
+    """Instances as (master, name, {pin: [net, ...]}) and the top module's input ports."""
     try:
         text = open(netlist).read()
     except OSError as error:
         fail(f"netlist: {error}")
-    for cell, name in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\(", text, re.M):
+    instances = []
+    for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
+        if master in KEYWORDS:
+            continue
+        pins = {}
+        for pin, nets in re.findall(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)", body):
+            pins[pin] = [plain_name(n) for n in nets.strip().strip("{}").split(",") if n.strip()]
+        instances.append((master, plain_name(name), pins))
+    tops = read_ports(text)
+    if len(tops) != 1:
+        fail(f"netlist: {len(tops)} modules, expected one flat module")
+    inputs = {port for port, direction in next(iter(tops.values())).items() if direction != "output"}
+    return instances, inputs
+
+
+def is_spare_flop(master, name):
+    return name.startswith("spare_") and bool(re.match(r"sg13g2_(s?df|dl[hl])", master)
+                                              or re.match(r"spare_c\d+_s?df", name))
+
+
+def check_spare_flops(instances, inputs, models):
+    """Spare flops must hold still: clock and scan enable tied low, reset tied high, Q unloaded."""
+    drivers = {}
+    loads = {}
+    for master, name, pins in instances:
+        ports = models.get(master, {})
+        for pin, nets in pins.items():
+            for net in nets:
+                (loads if ports.get(pin) == "input" else drivers).setdefault(net, []).append(master)
+
+    def tie_driver(net):
+        found = drivers.get(net, []) + (["port"] if re.sub(r"\[\d+\]$", "", net) in inputs else [])
+        return found[0] if len(found) == 1 and found[0] in ("sg13g2_tielo", "sg13g2_tiehi") else None
+
+    misses = []
+    spares = [(master, name, pins) for master, name, pins in instances if is_spare_flop(master, name)]
+    for master, name, pins in spares:
+        ports = models.get(master)
+        if ports is None:
+            fail(f"no model of {master}")
+        if {p for p, d in ports.items() if d == "input"} != SPARE_FLOP_INPUTS:
+            misses.append(f"spare flop {name} is a {master}, not a scan flop with reset")
+            continue
+        for pin, tie in SPARE_TIES.items():
+            net = (pins.get(pin) or [None])[0]
+            driver = tie_driver(net) if net else None
+            if net is None:
+                misses.append(f"spare flop {name} has {pin} unconnected")
+            elif driver is None or not driver.startswith(tie):
+                kind = {"sg13g2_tielo": "tie-low", "sg13g2_tiehi": "tie-high"}.get(tie, "tie")
+                misses.append(f"spare flop {name} has {pin} on {net}, which is not driven by a {kind} cell")
+        for pin in [p for p, d in ports.items() if d == "output"]:
+            net = (pins.get(pin) or [None])[0]
+            if net and loads.get(net):
+                misses.append(f"spare flop {name} drives {len(loads[net])} loads from {pin}")
+    for text in misses:
+        print(f"scan shift: FAIL: {text}", file=sys.stderr)
+    if misses:
+        sys.exit(1)
+    return len(spares)
+
+
+def count_flops(instances):
+    scan = 0
+    plain = []
+    for cell, name, _ in instances:
+        if is_spare_flop(cell, name):
+            continue
         if cell.startswith("sg13g2_sdf"):
             scan += 1
         elif re.match(r"sg13g2_(df|dl[hl])", cell):
@@ -77,7 +165,13 @@ def main():
 
     # Chain table against the netlist
     lengths = read_table(arguments.table)
-    scan, plain = count_flops(arguments.netlist)
+    models = {}
+    for path in arguments.models:
+        models.update(read_ports(open(path).read()))
+    instances, inputs = read_netlist(arguments.netlist)
+    spares = check_spare_flops(instances, inputs, models)
+    print(f"scan shift: {spares} spare flops, tied off and outside the chains")
+    scan, plain = count_flops(instances)
     if plain:
         fail(f"{len(plain)} flops without scan, first {plain[0]}")
     if scan != sum(lengths):
