@@ -15,6 +15,8 @@ include flow/flow.mk
 include flow/finish.mk
 include flow/fix.mk
 include tools/fix.mk
+include flow/eco_timing.mk
+include flow/spare.mk
 include flow/pictures.mk
 include flow/views.mk
 include flow/reports.mk
