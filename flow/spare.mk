@@ -1,8 +1,8 @@
 # Spare revision: clusters of spare cells added to the routed 110 MHz database, with
 # every cell of that database locked (flow/spare_plan.py, flow/spare.tcl)
-# The Makefile includes this after flow/eco_timing.mk, whose sign-off parasitics it reads.
+# The Makefile includes this after flow/eco_timing.mk, which names the folder and sign-off's
+# parasitics.
 
-SPARE := $(BUILD)/spare
 SPARE_PERIOD := $(ECO_PERIOD)
 SPARE_SLACK_SPEF := $(SIGNOFF_SPEF)/base/slow_1p08V_125C.spef
 

@@ -1,0 +1,25 @@
+# Spare revision: clusters of spare cells added to the routed 110 MHz database (make
+# spare), with the function of release 1.0
+
+[files]
+synth = "$layout/synth/icache.v"
+def = "$layout/spare/6_final.def"
+gds = "$layout/spare/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Only the spares may differ from the 110 MHz database
+[frozen]
+start = "$layout/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# 110 MHz at the first clock
+[[goal]]
+figure = "period_ns"
+max = 9.09
