@@ -1,10 +1,13 @@
-# Fix revision: the parity refetch fix of the next stepping, made as a functional ECO on
-# the routed 110 MHz database. The frozen RTL and testbench stay as they are. Make applies
+# Fix revision: the parity refetch fix of the next stepping, made in metal only on the
+# spare revision's database. The frozen RTL and testbench stay as they are. Make applies
 # the fix's patch to a copy of them, synthesizes the copy (tools/fix.mk), finds the
-# smallest change to the routed netlist that gives it the new function
-# (flow/eco_patch.py), and makes it on the database (flow/eco_function.tcl).
+# smallest change to the spare layout's netlist that gives it the new function
+# (flow/eco_patch.py), and wires it from spare cells (flow/eco_metal.tcl, flow/eco_splice.py).
 
 FIX := $(BUILD)/fix
+FIX_SPARE := $(BUILD)/spare
+FIX_METAL := $(FIX)/metal
+FIX_TOP_LAYER := Metal3
 FIX_PATCH := eco/parity-refetch.patch
 FIX_DESIGN := eco/design-fix.json
 FIX_SOURCE := $(FIX)/src
@@ -30,23 +33,25 @@ $(FIX_SOURCE)/applied: $(FIX)/source.digest
 
 $(FIX_RTL_FILES): $(FIX_SOURCE)/applied ;
 
-# Edits on the routed netlist
-FIX_PATCH_INPUTS := $(FIX_SYNTH_NETLIST) $(BUILD)/6_final.v flow/eco_patch.py
+# Edits on the spare layout's netlist
+FIX_PATCH_INPUTS := $(FIX_SYNTH_NETLIST) $(FIX_SPARE)/6_final.v flow/eco_patch.py
 
 $(FIX)/patch.digest: $(FIX_PATCH_INPUTS) FORCE
 	$(call input_digest,$(FIX_PATCH_INPUTS),$(FINISH_ENV))
 
 $(FIX)/patch.tcl: $(FIX)/patch.digest
-	$(FINISH_ENV) $(PYTHON_EXE) flow/eco_patch.py $(FIX_SYNTH_NETLIST) $(BUILD)/6_final.v fix $@ $(FIX)/patch.rpt \
+	$(FINISH_ENV) $(PYTHON_EXE) flow/eco_patch.py $(FIX_SYNTH_NETLIST) $(FIX_SPARE)/6_final.v fix $@ $(FIX)/patch.rpt \
 		|| { rm -f $@; exit 1; }
 
-# The ECO on the routed database, its final database and GDS
-FIX_ECO_INPUTS := $(FIX)/patch.tcl $(BUILD)/6_final.def flow/eco_function.tcl $(SDC_FILES)
+# The metal-only ECO on the spare database, its final database and GDS
+FIX_ECO_INPUTS := $(FIX)/patch.tcl $(FIX_SPARE)/6_final.def flow/eco_metal.tcl flow/eco_splice.py
 FIX_FINAL_INPUTS := $(FIX)/5_fill.def flow/finish.tcl
 FIX_GDS_INPUTS := $(FIX)/6_final.def flow/gds.py
+FIX_METAL_ENV := ECO_FROM=$(FIX_SPARE)/6_final.odb ECO_PATCH=$(FIX)/patch.tcl ECO_DIR=$(FIX) ECO_WORK=$(FIX_METAL) \
+	ECO_NAME=fix_eco ECO_TOP_LAYER=$(FIX_TOP_LAYER)
 
 $(FIX)/eco.digest: $(FIX_ECO_INPUTS) FORCE
-	$(call input_digest,$(FIX_ECO_INPUTS),$(FINISH_ENV))
+	$(call input_digest,$(FIX_ECO_INPUTS),$(FINISH_ENV) $(FIX_TOP_LAYER))
 
 $(FIX)/final.digest: $(FIX_FINAL_INPUTS) FORCE
 	$(call input_digest,$(FIX_FINAL_INPUTS),$(FINISH_ENV))
@@ -54,12 +59,23 @@ $(FIX)/final.digest: $(FIX_FINAL_INPUTS) FORCE
 $(FIX)/gds.digest: $(FIX_GDS_INPUTS) FORCE
 	$(call input_digest,$(FIX_GDS_INPUTS),$(FINISH_ENV))
 
+# Patch on spares, route of the changed nets in a scratch design, splice and check. The
+# stage stops on a router marker, an antenna violation or any change to a cell, and
+# then leaves no database.
 $(FIX)/5_fill.odb: $(FIX)/eco.digest
-	rm -f $@ $(FIX)/5_fill.def
-	$(call finish_stage,flow/eco_function.tcl,fix_eco,ECO_FROM=$(BUILD)/6_final.odb ECO_PATCH=$(FIX)/patch.tcl ECO_DIR=$(FIX) ECO_NAME=fix_eco)
-	@sed -n '1,8p' $(LAYOUT_REPORTS)/fix_eco.rpt | cut -c1-160
+	rm -f $@ $(FIX)/5_fill.def $(FIX)/5_fill.spef
+	rm -rf $(FIX_METAL) && mkdir -p $(FIX_METAL)
+	@date +%s.%N > $(FIX_METAL)/start
+	$(call finish_stage,flow/eco_metal.tcl,fix_eco_connect,ECO_STEP=connect $(FIX_METAL_ENV))
+	$(call finish_stage,flow/eco_metal.tcl,fix_eco_route,ECO_STEP=route $(FIX_METAL_ENV))
+	$(PYTHON_EXE) flow/eco_splice.py splice $(FIX_METAL)/patched.def $(FIX_METAL)/routed.def \
+		$(FIX_METAL)/nets.txt $(FIX_METAL)/spliced.def
+	$(PYTHON_EXE) flow/eco_splice.py compare $(FIX_SPARE)/6_final.def $(FIX_METAL)/spliced.def \
+		$(FIX_METAL)/nets.txt $(LAYOUT_KIT)/lef/sg13g2_tech.lef $(FIX_METAL)/compare.txt
+	$(call finish_stage,flow/eco_metal.tcl,fix_eco,ECO_STEP=finish $(FIX_METAL_ENV))
+	@sed -n '1,/^stage time/p' $(LAYOUT_REPORTS)/fix_eco.rpt | cut -c1-160
 
-$(FIX)/5_fill.def: $(FIX)/5_fill.odb ;
+$(FIX)/5_fill.def $(FIX)/5_fill.spef: $(FIX)/5_fill.odb ;
 
 $(FIX)/6_final.odb: $(FIX)/final.digest
 	rm -f $@
@@ -85,11 +101,11 @@ fix-test-frozen: $(FIX_SOURCE)/applied
 # The patch search on a bad input: the new netlist with a second, unrelated change (its
 # first nand2 made a nor2), which no single net can take. This passes only when the
 # search stops.
-check-eco-patch-bad: $(FIX_SYNTH_NETLIST) $(BUILD)/6_final.v
+check-eco-patch-bad: $(FIX_SYNTH_NETLIST) $(FIX_SPARE)/6_final.v
 	mkdir -p $(FIX)/bad
 	awk '/^  sg13g2_nand2_1 / && !done { sub("sg13g2_nand2_1", "sg13g2_nor2_1"); done = 1 } { print }' \
 		$(FIX_SYNTH_NETLIST) > $(FIX)/bad/icache.v
-	@if $(FINISH_ENV) $(PYTHON_EXE) flow/eco_patch.py $(FIX)/bad/icache.v $(BUILD)/6_final.v bad \
+	@if $(FINISH_ENV) $(PYTHON_EXE) flow/eco_patch.py $(FIX)/bad/icache.v $(FIX_SPARE)/6_final.v bad \
 		$(FIX)/bad/patch.tcl $(FIX)/bad/patch.rpt > $(FIX)/bad/run.log 2>&1; then \
 		echo "check-eco-patch-bad: a patch was found for two unrelated changes"; exit 1; fi
 	@grep -x "eco_patch: no single net of the layout can take the change; the patch needs a copied cone" $(FIX)/bad/run.log
