@@ -39,27 +39,35 @@ test:
 	$(MAKE) four-state
 
 # Sign-off: the whole layout, the hand-off views, the own checks and the sign-off command
-# The three revisions run side by side with the cores split. SIGNOFF_FLAGS may add
+# The four revisions run side by side with the cores split. SIGNOFF_FLAGS may add
 # --record or --release.
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff
+SIGNOFF_REVISIONS := base eco spare fix
+SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_eco := signoff/$(DESIGN).toml -D revision=eco
+SIGNOFF_CONFIG_spare := signoff/$(DESIGN).toml -D revision=spare
+SIGNOFF_CONFIG_fix := signoff/$(DESIGN)-fix.toml
 
-signoff: views check-views check-layout scan-sim four-state eco fix fix-source equiv-fix check-eco-patch-bad reports
+signoff: views check-views check-layout scan-sim four-state eco spare fix fix-source equiv-fix check-eco-patch-bad \
+		check-spare-layouts check-spare-bad eco-timing reports
 	python3 scripts/check_floorplan.py $(BUILD)/2_place.def
 	@if grep -q "changed in every round so far: 0 " $(BUILD)/reports/eco*.rpt; then \
 		cmp $(BUILD)/6_final.def $(BUILD)/eco/6_final.def && echo "clock-raise revision: no cell changed, DEF equal to the 110 MHz one"; fi
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "sign-off of the three revisions, logs in $(SIGNOFF_OUT)/$(DESIGN)-base.out, $(DESIGN)-eco.out and $(DESIGN)-fix.out"
-	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-		--out $(SIGNOFF_OUT)/$(DESIGN)-base > $(SIGNOFF_OUT)/$(DESIGN)-base.out 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN).toml -D revision=eco -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-		--out $(SIGNOFF_OUT)/$(DESIGN)-eco > $(SIGNOFF_OUT)/$(DESIGN)-eco.out 2>&1 & eco=$$!; \
-	signoff run signoff/$(DESIGN)-fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-		--out $(SIGNOFF_OUT)/$(DESIGN)-fix > $(SIGNOFF_OUT)/$(DESIGN)-fix.out 2>&1 & fix=$$!; \
-	wait $$base; base_status=$$?; wait $$eco; eco_status=$$?; wait $$fix; fix_status=$$?; \
-	cat $(SIGNOFF_OUT)/$(DESIGN)-base.out $(SIGNOFF_OUT)/$(DESIGN)-eco.out $(SIGNOFF_OUT)/$(DESIGN)-fix.out; \
-	test $$base_status -eq 0 && test $$eco_status -eq 0 && test $$fix_status -eq 0
+	@echo "sign-off of the four revisions, logs in $(SIGNOFF_OUT)/$(DESIGN)-REVISION.out"
+	@jobs=; for revision in $(SIGNOFF_REVISIONS); do \
+		case $$revision in \
+			base) config="$(SIGNOFF_CONFIG_base)";; eco) config="$(SIGNOFF_CONFIG_eco)";; \
+			spare) config="$(SIGNOFF_CONFIG_spare)";; fix) config="$(SIGNOFF_CONFIG_fix)";; \
+		esac; \
+		signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)-$$revision \
+			> $(SIGNOFF_OUT)/$(DESIGN)-$$revision.out 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for revision in $(SIGNOFF_REVISIONS); do cat $(SIGNOFF_OUT)/$(DESIGN)-$$revision.out; done; \
+	exit $$status
 
 # The kit's extra DRC rule sets on the 110 MHz GDS, in a drc-only run of their own (about
 # five hours on four otherwise idle cores, run record 009). DRC_EXTRA_LAYOUT may name a

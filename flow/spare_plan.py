@@ -30,10 +30,10 @@ TIE_FANOUT = 8
 # Spacing rule, in um and ns. A patch on a path pays the gate and a wire out to the spare
 # and back, up to a square's side each way.
 LARGEST_SQUARE = 480.0
-SMALLEST_SQUARE = 120.0
+SMALLEST_SQUARE = 60.0
 SLACK_QUANTILE = 0.1
 PATCH_GATE_NS = 0.25
-PATCH_WIRE_NS_PER_UM = 0.0008
+PATCH_WIRE_NS_PER_UM = 0.00125
 
 # Metal1 clearance around a spare, beyond its outline, in um
 CLEARANCE_X = 0.3
@@ -339,7 +339,7 @@ def main():
     kinds = collections.Counter(master for c in clusters for _, master, *_ in c[12])
     report = [f'layout: {def_path}', f'slack: {slack_path}',
               f'squares: {LARGEST_SQUARE:.0f} um, cut in four down to {SMALLEST_SQUARE:.0f} um where the '
-              f'{SLACK_QUANTILE:.0%} quantile of cell slack is below {PATCH_GATE_NS} ns + {PATCH_WIRE_NS_PER_UM * 1000:.1f} ps/um x 2 x side',
+              f'{SLACK_QUANTILE:.0%} quantile of cell slack is below {PATCH_GATE_NS} ns + {PATCH_WIRE_NS_PER_UM * 1000:.2f} ps/um x 2 x side',
               f'instances before (no fill): {instances}',
               f'logic cells: {len(logic)}',
               f'clusters: {len(clusters)}',

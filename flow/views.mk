@@ -57,7 +57,7 @@ endef
 
 $(eval $(call revision_views,$(BUILD)/6_final,6))
 $(eval $(call revision_views,$(ECO)/6_final,eco,$(ECO_PERIOD)))
-$(eval $(call revision_views,$(FIX)/6_final,fix))
+$(eval $(call revision_views,$(FIX)/6_final,fix,$(ECO_PERIOD)))
 
 # Own check of the views
 # Each revision and corner has a flat session on the routed block and then a Liberty

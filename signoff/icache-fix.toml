@@ -1,5 +1,6 @@
-# Fix revision: the parity refetch fix, made as a functional ECO on the routed 110 MHz
-# database. The design file names the patched copy of the RTL and the testbench that
+# Fix revision, the 115 MHz stepping: the parity refetch fix, wired from spare cells in
+# metal only on the spare revision's database. The design file names the patched copy of
+# the RTL and the testbench that
 # make fix-source writes, so that the testbench, coverage, mutants and the RTL check judge
 # the changed RTL.
 include = ["signoff/icache.limits.toml", "signoff/icache-common.toml", "signoff/revision-fix.toml"]

@@ -18,6 +18,8 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "$layout/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_c*_sdfrbpq_1"]
+reason = "the check counts every cell with a clock pin as a clock tree sink, and the spare flops have their clock tied low by a tie cell, outside every tree"
 
 # 110 MHz at the first clock
 [[goal]]
