@@ -5,6 +5,9 @@ PNR := laypnr
 SIM := poppy sim
 EQUIV := eqcheck
 
+# The layout tool's own commands of the metal-only ECO, sourced by flow/eco_metal.tcl
+ECO_ROUTE_HOOK := tools/eco_route.tcl
+
 # Gate-level run of the testbench for the power reports of flow/reports.mk:
 # $(call WORKLOAD_SIMULATOR,DUMP,ARGUMENTS) runs the sources and plusargs of the argument
 # file and dumps every net and cell pin of the design to the VCD file DUMP. The cell
