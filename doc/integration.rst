@@ -71,48 +71,74 @@ comparison.
 Speed grades
 ------------
 
-The 110 MHz database ships as it is. The 115 MHz grade is the next stepping's clock
-raise. It is made by timing ECO rounds on the routed 110 MHz database, which may only
-resize, buffer and move standard cells (*Clock-raise revision*). The outline, pins,
-SRAMs and clock tree are frozen, so the chip floorplan is the same for both steppings.
-The clock-raise revision gets the same set of files under ``build/icache/eco/``, with its
-own views in ``build/icache/eco/6_final_views/`` and an SDC whose core clock runs at
-8.696 ns.
+The 110 MHz database of release 1.0 ships as it is. The 115 MHz grade is the next
+stepping, the fix revision, built on the spare revision's database. Its base layers are
+those of the spare revision, and its fix changes Metal1 to Metal3 and their vias. The
+outline, pins, SRAMs and clock tree are those of release 1.0 in every revision, so the
+chip floorplan is the same for both steppings. Each revision gets the same set of files
+in its own folder, with views under ``6_final_views/`` and, for the 115 MHz grade, an SDC
+whose core clock runs at 8.696 ns.
 
-The slack in the table comes from the sign-off runs of release 1.1 (run record 010),
-which equal those of release 1.0 (run record 007) for the first two rows.
+The slack in the table comes from the sign-off runs of release 1.2 (run record "Release
+1.2").
 
 =========== ============ ================================ ============== ==============
-grade       ``clk``      database                         setup, slow    hold, fast
+revision    ``clk``      database                         setup, slow    hold, fast
 =========== ============ ================================ ============== ==============
 base        110 MHz      ``build/icache/6_final.*``       +0.709 ns      +0.026 ns
             (9.09 ns)                                     (icache-base)  (icache-base)
 clock raise 115 MHz      ``build/icache/eco/6_final.*``   +0.315 ns      +0.026 ns
             (8.696 ns)                                    (icache-eco)   (icache-eco)
-fix         110 MHz      ``build/icache/fix/6_final.*``   +0.704 ns      +0.026 ns
-            (9.09 ns)                                     (icache-fix)   (icache-fix)
+spare       110 MHz      ``build/icache/spare/6_final.*`` @SPARE_SETUP@      @SPARE_HOLD@
+            (9.09 ns)                                     (icache-spare) (icache-spare)
+fix         115 MHz      ``build/icache/fix/6_final.*``   @FIX_SETUP@      @FIX_HOLD@
+            (8.696 ns)                                    (icache-fix)   (icache-fix)
 =========== ============ ================================ ============== ==============
 
-In run record 007 the ECO round changed no cell, because the 110 MHz database already
-meets 8.696 ns. The two DEFs are byte-equal, so both grades have the same layout until
-a round changes a cell. The 110 MHz revision is signed off. The 115 MHz revision passes
-every check but ``frozen``, which cannot judge a round that changed nothing.
+The clock-raise revision changed no cell, because the 110 MHz database already meets
+8.696 ns, and its DEF equals the 110 MHz one. It passes every check but ``frozen``, which
+cannot judge a round that changed nothing, so the 115 MHz grade ships as the fix
+revision.
 
 Fix revision
 ------------
 
-The fix revision (*Instruction cache specification*, section Fix revision) is the 110
-MHz database with one OR gate added and three nets rerouted (the router also moved one
-neighbouring wire aside). Its outline, pins, pin order, SRAMs, cell placement and clock
-tree are those of release 1.0, which the sign-off ``frozen`` check holds, so the chip
-floorplan and the abstract do not change. Its abstract LEF is the same file as release
-1.0's. Its Liberty views differ from release 1.0's by at most 3 ps at the slow corner,
-and at the fast corner by at most 0.06 ns, in the minimum period of ``clk`` (3.666 to
-3.725 ns), because the new gate lies on an internal path. Ports and registers behave as
-before, except for a parity error that meets a waiting refetch (*Instruction cache
-interface*, corner cases). Its views are in ``build/icache/fix/``, and its timing at
-8.696 ns is in ``make reports`` (``signoff-fix-8696``). The sign-off figures of every
-revision are in run record 010, and the open items in the README, section Release 1.1.
+The fix revision (*Instruction cache specification*, section Fix revision) is the spare
+revision with one spare OR gate wired into the parity path. Its cells, fill, outline,
+pins, pin order and clock tree are those of the spare revision, which the sign-off
+``frozen`` check holds together with every mask from Via3 up, so the chip floorplan and
+the abstract do not change. Ports and registers behave as before, except for a parity
+error that meets a waiting refetch (*Instruction cache interface*, corner cases). Its
+views are in ``build/icache/fix/``, and its timing at 9.09 ns is in ``make reports``
+(``signoff-fix-909``). The sign-off figures of every revision are in run record "Release
+1.2", and the open items in the README, section Release 1.2.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The spare revision carries 107 clusters of spare cells in its base layers, placed by the
+rule of *Instruction cache specification*, section Spare cells. Each cluster holds
+``inv_1``, ``inv_4``, ``buf_4``, ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``,
+``xnor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1`` and ``sdfrbpq_1``, with three tie-low and
+one tie-high cells. The spares are named ``spare_cKKK_KIND``, and ``make spare`` writes
+each cluster's square, slack and place to ``build/icache/spare/plan.rpt``. Clusters stand
+every 60 to 240 um, closest in the centre of the core, where slack at 115 MHz is
+shortest.
+
+A metal-only change is made with ``make fix``, whose patch is ``FIX_PATCH`` (the parity
+fix by default). It maps each gate of the patch onto the nearest unused spare of that
+cell, changes only connections, and routes only the changed nets on Metal1 to Metal3
+with every other net held (*Clock-raise and fix revisions*, section Fix revision). The
+stepping's parity fix used ``spare_c057_or2_1``, 54 um from the middle of its pins, and
+changed the masks of Metal1, Via1, Metal2, Via2 and Metal3. Every base layer, and the
+masks of Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, are those
+of the spare revision.
+
+A fix that needs a register uses a spare flop. It is clocked from a leaf of the ``clk``
+tree that has room under the fanout limit of 8 and scanned by cutting a link of a chain.
+*Spare flop connection* lists, for each spare flop, the nearest such leaf and link with
+their distances (``make spare-handoff``). The flop then leaves the tie nets, so the own
+scan and floorplan checks must hold it to its chain like every other flop.
 
 Placement
 =========

@@ -12,6 +12,7 @@ file mkdir $reports $results $work
 set_thread_count $::env(THREADS)
 set step $::env(ECO_STEP)
 set spare_pattern {^spare_c[0-9]+_}
+source $::env(ECO_ROUTE_HOOK)
 set tie_pattern {^spare_c[0-9]+_(lo_[0-9]+|hi)$}
 
 proc write_lines {path lines} {
@@ -392,26 +393,23 @@ if {$step eq "route"} {
   set first [lsearch $levels $::env(ECO_TOP_LAYER)]
   set result {}
   set_thread_count $::env(ROUTE_THREADS)
-  foreach top [lrange $levels $first end] {
+  set_routing_layers -signal Metal1-Metal5
+  foreach top [lrange $levels $first [lsearch $levels Metal5]] {
     set route_top [lindex $levels [expr {max([lsearch $levels $top], $old_level - 1)}]]
-    begin_trial
-    set_routing_layers -signal Metal1-$top
-    set_net_routing -layers Metal1-$top $changed
-    global_route -allow_congestion
-    detailed_route -output_drc $work/drc_$top.rpt -bottom_routing_layer Metal1 -top_routing_layer $route_top \
-      -bridge_antennas -no_timing
+    eco_route_begin
+    eco_route_nets $changed $top $route_top $work/drc_$top.rpt
     set handle [open $work/drc_$top.rpt]
     set markers [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
     set antennas [check_antennas -report_file $work/antenna_$top.rpt]
-    set faults [check_wiring -verbose]
+    set faults [eco_wiring_faults 1]
     lappend result "try $top: router top layer $route_top, markers $markers, antenna violations $antennas, wiring faults $faults"
     if {$markers == 0 && $antennas == 0 && $faults == 0} {
-      end_trial -keep
+      eco_route_keep
       lappend result "top layer: $top" "router markers: $markers" "antenna violations: $antennas"
       break
     }
-    end_trial -undo
+    eco_route_undo
   }
   write_lines $work/route.txt $result
   if {![string match "*top layer:*" [join $result "\n"]]} {
@@ -504,7 +502,7 @@ if {$step eq "finish"} {
     }
   }
   set antennas [check_antennas -report_file $reports/${name}_antenna.rpt]
-  set faults [check_wiring]
+  set faults [eco_wiring_faults]
 
   set handle [open $work/start]
   set start [string trim [read $handle]]

@@ -44,11 +44,11 @@ $(FIX)/patch.tcl: $(FIX)/patch.digest
 		|| { rm -f $@; exit 1; }
 
 # The metal-only ECO on the spare database, its final database and GDS
-FIX_ECO_INPUTS := $(FIX)/patch.tcl $(FIX_SPARE)/6_final.def flow/eco_metal.tcl flow/eco_splice.py
+FIX_ECO_INPUTS := $(FIX)/patch.tcl $(FIX_SPARE)/6_final.def flow/eco_metal.tcl flow/eco_splice.py $(ECO_ROUTE_HOOK)
 FIX_FINAL_INPUTS := $(FIX)/5_fill.def flow/finish.tcl
 FIX_GDS_INPUTS := $(FIX)/6_final.def flow/gds.py
 FIX_METAL_ENV := ECO_FROM=$(FIX_SPARE)/6_final.odb ECO_PATCH=$(FIX)/patch.tcl ECO_DIR=$(FIX) ECO_WORK=$(FIX_METAL) \
-	ECO_NAME=fix_eco ECO_TOP_LAYER=$(FIX_TOP_LAYER)
+	ECO_NAME=fix_eco ECO_TOP_LAYER=$(FIX_TOP_LAYER) ECO_ROUTE_HOOK=$(ECO_ROUTE_HOOK)
 
 $(FIX)/eco.digest: $(FIX_ECO_INPUTS) FORCE
 	$(call input_digest,$(FIX_ECO_INPUTS),$(FINISH_ENV) $(FIX_TOP_LAYER))

@@ -130,4 +130,4 @@ margin-study:
 	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
 	[ $$status -eq 0 ] || { echo "margin study: a stage failed, see $(MARGIN_STUDY)"; exit 1; }
-	python3 scripts/margin_study.py $(SIGNOFF_SLACK) $(MARGIN_STUDY)/*.tsv | tee $(MARGIN_STUDY)/margins.txt
+	python3 scripts/margin_study.py --near 20 $(SIGNOFF_SLACK) $(MARGIN_STUDY)/*.tsv | tee $(MARGIN_STUDY)/margins.txt

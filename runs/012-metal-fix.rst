@@ -1,0 +1,102 @@
+Metal-only fix
+==============
+
+The next stepping takes the parity refetch fix of release 1.1 (run record "Fix
+revision"), now wired from the spare cells of the spare revision (run record "Spare
+revision") in metal only, and runs at 115 MHz. The build is described in *Clock-raise
+and fix revisions*, section Fix revision.
+
+The patch
+---------
+
+The patch search ran on the spare revision's netlist, whose spares load only tie nets,
+and found the same change as on the 110 MHz netlist (``build/icache/fix/patch.rpt``)::
+
+    endpoints changed: 112
+    net replaced: _05005_ (driven by _27560_, 2 loads, 347 endpoints in its fan-out)
+    new function: P or X, with X = u_refill.parity_pending
+    patch cells: 1 (fix_cell_1, sg13g2_or2_1)
+    endpoints that differ after the patch: 0
+
+The metal-only stage mapped ``fix_cell_1`` onto a spare ``or2_1`` and routed the five
+nets whose pins changed with every other net held as special wiring
+(``build/icache/reports/fix_eco.rpt``)::
+
+    patch cell fix_cell_1 (sg13g2_or2_1): spare_c057_or2_1, 54.0 um from the middle of its pins
+    cells used: 1 spare_c057_or2_1
+    cells added: 0
+    cells removed: 0
+    cells resized: 0
+    cells moved: 0
+    nets rerouted: 5 _05005_ fix_net_1 spare_c057_hi spare_c057_lo_1 u_refill.parity_pending
+    layers of the new wiring: Metal1 Via1 Metal2 Via2 Metal3
+    layers above Metal3 with changed wiring: 0
+    router DRC markers: 0
+    antenna violations: 0
+    stage time: @STAGE_TIME@
+
+The two tie nets lost the spare's inputs and keep their tie cells, which still feed the
+cluster's other spares. ``u_refill.parity_pending`` had a Metal4 jog, which the stage kept
+while it added the new branch on Metal2 and Metal3, so no wire on Metal4 changed. The
+comparison of the spliced DEF with the spare DEF found the same components in the same
+places and no other net changed. ``make equiv-fix`` proved the final netlist equal to the
+patched RTL.
+
+First try
+---------
+
+On the first spare plan (59 clusters, run record "Spare revision") the nearest ``or2_1``
+was ``spare_c034_or2_1``, 114 um away, whose tie wire ran through Via3. Cutting it would
+have changed a frozen mask, so the stage took ``spare_c029_or2_1`` at 154 um. The path
+through it then missed 8.696 ns::
+
+    fix timing: slow corner at 8.696 ns
+    worst setup slack                        -0.078
+    setup slack through spare_c029_or2_1     -0.078
+
+``_05005_`` grew from 12 to 43 fF and ``fix_net_1`` to 49 fF, and the two ``or2_1`` stages
+took 0.35 and 0.45 ns. The spare plan's price of 0.8 ps per um of wire was too low, and
+with the measured 1.25 ps/um the plan placed clusters closer in this part of the core.
+
+Timing through the spare
+------------------------
+
+``make fix-timing`` times the stepping on sign-off's parasitics of the spare database for
+every untouched net, and the layout tool's extraction for the five changed nets, one
+corner a session:
+
+================================= ============ ============ ============
+figure                            9.09 ns      8.696 ns     sign-off
+================================= ============ ============ ============
+worst setup, slow                 +0.704       +0.310       @FIX_SETUP@
+setup through spare_c057_or2_1    +0.740       +0.346       +0.349
+worst hold, fast                  +0.027       +0.027       @FIX_HOLD@
+hold through spare_c057_or2_1     +0.470       +0.470       \-
+================================= ============ ============ ============
+
+The sign-off column is the fix revision's run at 8.696 ns (@FIX_RUN@). Its setup report
+lists the path through the spare at +0.349 ns, 3 ps from the ECO timing. Sign-off's hold
+report lists no path through the spare, because the gate's paths hold by far more than
+the worst. The worst path through the spare at sign-off::
+
+    g_way[1].u_capture.data[14]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+    _27560_/X (sg13g2_or2_1)                 _05005_
+    spare_c057_or2_1/X (sg13g2_or2_1)       15.6 fF   0.2454 ns  6.8387
+    u_regs.error_count[31]$_DFFE_PP0P_/D
+    slack (MET)                                                   0.3490
+
+The spare adds 0.245 ns with 15.6 fF of load, against 0.262 ns and 16.7 fF for the gate
+that release 1.1 placed beside its loads, so the 54 um to the cluster cost nothing
+measurable on this path.
+
+Results
+-------
+
+@FIX_RESULTS@
+
+Not checked
+-----------
+
+* The stage has been run on one patch of one gate. A patch of several gates, or one that
+  needs a gate the spares lack (``nor2b``, ``nand2b``), stops it.
+* A spare flop in a fix, with its clock leaf and chain link, has not been tried.
