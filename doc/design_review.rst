@@ -202,3 +202,52 @@ revision (*Instruction cache specification*, section Fix revision).
      - Fix revision: the parity request is held off while the refetch register is taken, so the line stays valid, its group is read again once the refill is idle, and the error is then refetched into its own way. Release 1.0 keeps the fault, listed under Known limitations. Made as a functional ECO of one gate on the 110 MHz database.
      - ``test=parity`` (last case, also ``test=parity_wait``) in the fix revision's testbench, which fails on the frozen RTL (``make fix-test-frozen``)
      - fixed in the fix revision
+
+Spare cells and metal-only fixes
+================================
+
+Release 1.2 adds spare cells to the next stepping's base layers and wires the parity
+fix from them in metal only (*Instruction cache specification*, sections Spare cells and
+Fix revision). The plan for that was reviewed in the same way before any script was
+written, and the review found the five faults below. Their items are numbered SP1 to
+SP5, apart from the S items of the second review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - SP1
+     - Spares on an even grid. A patch pays its wire twice, out to the spare and back to the loads, so on a path with 0.4 ns left a spare 150 um away costs about 0.24 ns of wire on top of its gate, and the fix misses timing where the spares are as far apart as elsewhere.
+     - high
+     - Clusters stand closer where slack is short. Squares of 480 um are cut in four, down to 120 um, while one cell in ten has less slack at 115 MHz than the gate and twice the wire across the square. A spare too far for its path is a fault of this rule, to be mended in the rule.
+     - Run record "Spare revision" (clusters, distances) and run record "Metal-only fix" (the paths through the spares at sign-off)
+     - fixed in the spare revision
+   * - SP2
+     - The sign-off ``frozen`` check counts every cell with a clock pin as a clock tree sink, so the spare flops, whose clocks are tied low, read as sinks added to the 110 MHz clock tree.
+     - medium
+     - The spare revision's ``[frozen]`` lists the spare flops under ``except`` with the reason.
+     - Sign-off of ``icache-spare``, check ``frozen``
+     - fixed in the spare revision
+   * - SP3
+     - The own scan shift and floorplan checks require every scan flop in a chain, so they fail on a spare flop, and a check loosened for spares would pass one wired into a clock.
+     - medium
+     - Both checks pick out ``spare_*`` flops by name, require clock and scan enable on a tie-low net and reset on a tie-high net, and count them. Every other flop stays held to the chains.
+     - ``make check-spare-layouts`` on the spare and stepping layouts, and ``make check-spare-bad``, where a spare flop's clock on a clock leaf fails both checks
+     - fixed in the checks
+   * - SP4
+     - A cell placed after routing meets the Metal1 wiring that crossed its free site, which breaks M1.b in the GDS while the router may not see it.
+     - high
+     - The plan places spares only on free sites with no routed Metal1 wire or via landing within 0.3 um.
+     - Sign-off ``drc`` and ``routing`` of ``icache-spare``
+     - fixed in the spare revision
+   * - SP5
+     - The router moves neighbours and clock trunks when it routes a change on a routed database, so a fix routed in place changes masks far from the fix, and a metal-only stepping would need more masks than its own nets.
+     - high
+     - The metal-only stage routes only the changed nets, on as few metal layers as they need, with every other net held as special wiring in a scratch session from the DEF, and splices their wiring back. Sign-off's ``frozen`` holds the spare database's base layers and the masks above the fix's top layer.
+     - Sign-off of ``icache-fix``, check ``frozen`` (``base_layers`` and ``layers``)
+     - fixed in the fix revision

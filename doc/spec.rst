@@ -824,25 +824,94 @@ RTL change needs a reason from a report, a review or a failing test, and the clo
 revision changes only standard cells on the routed database. A functional change is made
 as the fix revision is, with the RTL change as a patch and an ECO on the routed database.
 
+Spare cells
+===========
+
+The next stepping carries spare cells in its base layers, so that a later fix can be made
+in the metal layers alone. They are added to the routed 110 MHz database by a scripted
+stage (the spare revision), with every cell of that database locked, and the stepping's
+own fix is then wired from them.
+
+Spares stand in clusters. Each cluster holds thirteen spares and four tie cells.
+
+=================================== ===== ================================================
+cells                               count use
+=================================== ===== ================================================
+``inv_1``, ``inv_4``                2     inversion, and a strong driver for a long wire
+``buf_4``                           1     a long wire or a heavy load
+``nand2_1``, ``nor2_1``,            4     a signal gated by a condition, the usual shape
+``and2_1``, ``or2_1``                     of a logic fix
+``xor2_1``, ``xnor2_1``             2     parity and compare fixes
+``mux2_1``                          1     a choice between the old and the new function
+``a21oi_1``, ``o21ai_1``            2     AND-OR and OR-AND in one stage
+``sdfrbpq_1``                       1     a register, a scan flop with reset like every
+                                          other flop of the block
+``tielo``, ``tiehi``                3, 1  the spares' inputs
+=================================== ===== ================================================
+
+Every spare input is tied to one of its cluster's tie cells, and every output is left
+open. The 29 inputs need four tie cells, because Liberty allows a tie cell eight loads.
+The spare flop has its clock and scan enable on a tie-low net and its reset on the
+tie-high net, so it is in no clock tree and no scan chain. Spares are named
+``spare_cKKK_KIND`` after their cluster, their tie nets ``spare_cKKK_lo_N`` and
+``spare_cKKK_hi``, and both are dont_touch in the database.
+
+A patch pays its wire twice, out to the spare and back to the loads, so clusters stand
+closer where slack is short. On this block a ``_1`` gate's wire costs about 1.25 ps for
+each um at the slow corner, on sign-off's parasitics. That figure comes from the
+stepping's fix itself: with a spare 154 um from the middle of its pins, the path through
+it lost 0.39 ns more than with the gate placed beside them (run record "Metal-only
+fix"). A cell at the corner of a square of side s lies at most s from a cluster at the
+square's centre, so a patch there costs the gate (0.25 ns) and up to
+2 x 1.25 ps/um x s of wire. The core is cut into squares of 480 um. A square is cut in
+four, down to 60 um, while one cell in ten in it has less setup slack at 115 MHz than
+that cost. The slack comes from sign-off's parasitics of the 110 MHz database. The cost
+is 1.45 ns for 480 um squares, 0.85 ns for 240 um, 0.55 ns for 120 um and 0.40 ns for
+60 um. Every square with logic cells gets one cluster, at the centre of its logic
+weighted by cell area. The rule never looks at a known fix site, so the stepping's own
+fix meets the spares that a later fix would meet. A path with less slack than the 60 um
+cost needs a spare at its own cells, or sizing as well, whatever the spacing.
+
+A cluster's cells go to the free sites nearest that centre whose Metal1 holds no routed
+wire or via landing within 0.3 um. A cell placed into a routed row would otherwise meet
+the Metal1 wiring that crossed its site and break M1.b.
+
+The rule gives 107 clusters (42 of 240 um, 33 of 120 um and 32 of 60 um squares), which
+is 1,391 spares and 428 tie cells. The 1,819 instances are 5.2% of the 35,290 instances
+of the 110 MHz database, or 3.9% without the tie cells. That is more than the 1 to 2%
+that blocks of this kind usually carry, for two reasons. The logic spreads over the
+whole 3.4 mm\ :sup:`2` core, in the channels between twelve SRAMs, so even the largest
+squares are many. And at 115 MHz one cell in ten has less than 0.75 ns of setup slack,
+so most squares near the centre are cut to 60 or 120 um. Half the logic cells lie within
+80 um of a cluster centre, 90% within 140 um, and the farthest 289 um (run record "Spare
+revision"). The spares add about 1% to the cell area and only leakage to the power.
+
 Fix revision
 ============
 
-The fix revision corrects the parity refetch fault of the frozen RTL for the next
-stepping (see Parity refetch and Known limitations). It is made under the same rule as
-the clock raise. The frozen RTL, testbench and scripts stay as they are, so make still
-rebuilds the 110 MHz database of release 1.0. The change is a patch (``eco/``) that make
-applies to a copy of the RTL and the testbench, and an ECO script on the routed 110 MHz
-database.
+The fix revision is the next stepping, the 115 MHz speed grade. It corrects the parity
+refetch fault of the frozen RTL (see Parity refetch and Known limitations) in the metal
+layers of the spare revision. The frozen RTL, testbench and scripts stay as they are, so
+make still rebuilds the 110 MHz database of release 1.0. The change is a patch
+(``eco/``) that make applies to a copy of the RTL and the testbench, and a metal-only ECO
+script on the spare revision's routed database.
 
 The RTL change is one gate. The parity request of stage S is held off while the refetch
 register is taken. Ports, registers and every other behaviour stay as *Instruction cache
-interface* gives them, and no register is added. The ECO finds the one net of the routed
-netlist whose replacement gives the patched function, adds one OR gate on it with the
-refetch register's output, and reroutes the three nets it touches. The cells, clock
-tree, pins and outline of the 110 MHz database are otherwise unchanged, and the result is
-proved equal to the patched RTL. The revision has its own sign-off configuration with
-the block's limits, judged at 110 MHz against the 110 MHz database. The build, the
-search for the net and the results are described in *Clock-raise and fix revisions*.
+interface* gives them, and no register is added. The ECO finds the one net of the
+routed netlist whose replacement gives the patched function, which asks for an OR gate
+on it with the refetch register's output. That gate is the spare ``or2_1`` nearest the
+middle of its pins whose tie wiring can be cut below Metal4. Only connections change: the
+spare's inputs move from their tie nets to the two signal nets, and the two loads move to
+its output. No cell is added, removed, resized or moved, and fill stays. The five nets
+that changed are routed on Metal1 to Metal3 with every other net held, so the masks from
+Via3 up and every base layer are those of the spare revision. The result is proved equal
+to the patched RTL. The revision has its own sign-off configuration with the block's
+limits, judged at 115 MHz. The build, the search for the net and the results are
+described in *Clock-raise and fix revisions*.
+
+Release 1.1 made the same fix as one OR gate added to the base layers of the 110 MHz
+database and signed it off at 110 MHz. Its commit still builds that revision.
 
 Known limitations
 =================
@@ -866,7 +935,7 @@ Known limitations
 * Only one burst is outstanding and there is no prefetch, so straight code that leaves
   a line misses at its end. The array writes of a fill take up to every other cycle
   from a sequential fetch that hits on other lines.
-* In the 110 MHz and clock-raise revisions (release 1.0), a parity error that comes
+* In the 110 MHz, clock-raise and spare revisions, a parity error that comes
   while another line's refetch waits invalidates its line but gets no refetch, because
   the waiting register holds one line. The line comes back as an ordinary miss into the
   pseudo-LRU victim. If it was in a locked way, it is filled into an unlocked way, or

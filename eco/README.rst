@@ -2,9 +2,11 @@
 Clock-raise and fix revisions
 =============================
 
-Both revisions are made on the routed 110 MHz database, ``6_final.odb``, which make
+Three revisions are made on the routed 110 MHz database, ``6_final.odb``, which make
 rebuilds unchanged from the frozen RTL and scripts. The clock raise changes only standard
-cells to reach 115 MHz. The fix revision changes the function for the next stepping.
+cells to reach 115 MHz. The spare revision adds spare cells to the base layers. The fix
+revision, the next stepping, changes the function in the metal layers of the spare
+revision and runs at 115 MHz.
 
 Clock-raise revision
 ====================
@@ -87,6 +89,49 @@ a final layout that equals its start, so that item is a ``tool:`` row in the pen
 list, and the round's equivalence proof with the DEF comparison in ``make signoff``
 stands in.
 
+Spare revision
+==============
+
+``make spare`` adds clusters of spare cells to the routed 110 MHz database by the rule of
+*Instruction cache specification*, section Spare cells. It runs three steps:
+
+1. ``flow/spare_slack.tcl`` writes the worst setup slack of every cell at 8.696 ns, on
+   sign-off's parasitics of the 110 MHz database. Make gets those from a sign-off run
+   with ``--only parasitics`` (about 3 minutes, ``build/icache/signoff-spef/base/``).
+2. ``flow/spare_plan.py`` cuts the core into squares by that slack, puts one cluster at
+   the centre of each square's logic, and finds for each cell of the cluster the nearest
+   free site whose Metal1 holds no routed wire. It writes the cells and ties as
+   ``build/icache/spare/plan.tcl``, and the squares, clusters and distances as
+   ``plan.rpt``.
+3. ``flow/spare.tcl`` locks every cell, takes the fill out, creates the spares at their
+   sites, connects the tie nets, routes them, checks antennas and puts the fill back.
+   The spares and their tie nets are then set dont_touch. The stage fails on a moved
+   cell, a router marker or an antenna violation, and reports to
+   ``build/icache/reports/spare.rpt``.
+
+The router also moves the wiring of some neighbouring nets, parts of clock trunks among
+them, while it routes the tie nets. The spare revision is a new base layer set, so every
+mask changes anyway. The sign-off ``frozen`` check holds the placement, pins, pin order,
+outline and clock tree of release 1.0, with the spare flops as the only exception,
+because the check counts every cell with a clock pin as a tree sink. The revision is
+signed off at 110 MHz with the block's configuration::
+
+    signoff run signoff/icache.toml -D revision=spare
+
+Timing on sign-off's parasitics
+===============================
+
+The layout tool extracts at the nominal RC of the kit's rules. Sign-off takes their
+capacitance 12% up at the slow corner and 12% down at the fast one, so an ECO stage's
+own timing was 0.33 ns optimistic on the path through release 1.1's new gate. ``make
+spare-timing`` and ``make fix-timing`` therefore time each ECO revision on sign-off's
+parasitics of its start database for every net that the ECO left alone, and on the
+layout tool's extraction for the nets whose connections or wiring changed
+(``flow/eco_parasitics.py``). Each corner is timed in a session of its own
+(``flow/eco_timing.tcl``), at 9.09 and 8.696 ns, with the worst path through each spare
+that a fix used. On release 1.1's fix revision this read the path through the new gate
+within 1 ps of sign-off at setup and 2 ps at hold.
+
 Fix revision
 ============
 
@@ -96,7 +141,9 @@ invalidated its line with no refetch of its own, so a line of a locked way was l
 that way. In the fix revision the parity request of stage S is held off while the refetch
 register is taken. The line stays valid, the group is read again once the refill is idle,
 and the error is then taken as a first one. The change is one gate in
-``icache_fetch_addr`` and a new port between it and ``icache_refill``.
+``icache_fetch_addr`` and a new port between it and ``icache_refill``. It is wired from a
+spare cell of the spare revision, in metal only, and the revision is the 115 MHz
+stepping.
 
 ============================== ================================================================
 file                           contents
@@ -106,8 +153,14 @@ file                           contents
 ``eco/design-fix.json``        the design file of the patched copy in ``build/icache/fix/src``
 ``signoff/icache-fix.toml``    sign-off of the revision (with ``revision-fix.toml``)
 ``flow/eco_patch.py``          the search for the change on the routed netlist
-``flow/eco_function.tcl``      the change on the routed database
+``flow/eco_metal.tcl``         the change on spare cells, the route of the changed nets and the
+                               checks of the result
+``flow/eco_splice.py``         the changed nets' wiring spliced into the patched DEF, and the
+                               comparison with the spare DEF
 ============================== ================================================================
+
+Release 1.1 made the same fix by adding a gate to the 110 MHz database
+(``flow/eco_function.tcl`` of that commit), and commit 3c719f2 still builds it.
 
 Build
 -----
@@ -116,18 +169,28 @@ Build
 
 1. Copies ``rtl/`` and ``tb/`` to ``build/icache/fix/src`` and applies the patch.
 2. Synthesizes the patched RTL with the block's synthesis script and settings.
-3. Finds the change on the routed netlist (``flow/eco_patch.py``), and writes it as
-   edits (``build/icache/fix/patch.tcl``) with a report (``patch.rpt``).
-4. Makes the edits on the routed database (``flow/eco_function.tcl``). New cells go to
-   the middle of the pins they connect to and are legalized while every other cell is
-   locked. Gates left without a load are removed, in turn up their cones. The touched
-   nets lose their wires and are routed again, antenna violations are repaired there,
-   and fill goes back. The stage fails on any router marker or antenna violation. Its
-   report (``build/icache/reports/fix_eco.rpt``) lists the cells added, removed and moved,
-   the rerouted nets, and the timing on extracted wires with the paths through the new
-   cells.
-5. Writes the final database, netlist, SPEF and GDS to ``build/icache/fix/``.
+3. Finds the change on the spare revision's netlist (``flow/eco_patch.py``), and writes
+   it as edits (``build/icache/fix/patch.tcl``) with a report (``patch.rpt``).
+4. Moves each new gate of the edits onto a spare of the same cell (``flow/eco_metal.tcl``,
+   step ``connect``). It takes the unused spare nearest the middle of the pins it will
+   connect to, whose tie wiring can be cut without a change on Via3 or above. The
+   spare's inputs leave their tie nets for the signal nets, and the loads move to its
+   output. dont_touch is cleared on what is reconnected and set again afterwards.
+5. Routes only the changed nets (step ``route``) in a scratch design read from the
+   patched DEF, where every other net is held as special wiring, so the router can
+   neither move nor cross it. The router's top layer is Metal3 for the new wiring, and an
+   antenna violation would be mended by a higher layer, never by a diode. The new wiring
+   is spliced back into the patched DEF (``flow/eco_splice.py``), which is compared with
+   the spare DEF: the same components, and only the changed nets differ.
+6. Reads the spliced DEF back (step ``finish``) and writes ``5_fill.odb``. The stage fails
+   on a router marker, an antenna violation, a cell that was added, removed, resized or
+   moved, or changed wiring above Metal3, and leaves no database. Its report
+   (``build/icache/reports/fix_eco.rpt``) gives the spare that each gate went to and its
+   distance, the rerouted nets and the layers of their wiring.
+7. Writes the final database, netlist, SPEF and GDS to ``build/icache/fix/``.
 
+A later metal-only fix runs the same way with its own patch, ``make fix
+FIX_PATCH=eco/NAME.patch``, as long as the change is one gate that a spare provides.
 ``make equiv-fix`` proves the final netlist equal to the patched RTL, and
 ``make fix-test-frozen`` runs the patched testbench on the frozen RTL, where run 6 must
 fail on the locked line of its new case.
@@ -157,8 +220,10 @@ words only point to a change, so the equivalence check proves it afterwards.
 
 When no single net can take the change, or the new netlist has a register that the
 database lacks, the script stops with a message. Such a change needs a copied cone, and
-a new register also needs a scan flop in a chain and a clock from the tree, which this
-script does not build.
+a new register also needs a spare flop clocked from a tree leaf and stitched into a
+chain (*Integration notes*, section Spare cells), which these scripts do not do. A gate
+that the spares lack (``nor2b`` or ``nand2b``, which the search may propose) also stops
+the stage.
 
 Sign-off
 --------
@@ -167,10 +232,11 @@ The revision has its own configuration, ``signoff/icache-fix.toml``, with the bl
 limits and the common settings (``signoff/icache-common.toml``). Its design file names
 the patched copy, so the testbench, coverage, mutants and the ``rtl`` check judge the
 changed RTL, and ``equiv`` compares the final netlist with the new synthesis. It is
-signed off at 110 MHz with a goal of a period of at most 9.09 ns. Its ``[frozen]`` table
-holds pins, pin order, outline, placement and the clock tree to the 110 MHz DEF. The
-patch adds one cell and removes or moves none, so no exception is listed. Make
-``fix-source`` must have run first::
+signed off at 115 MHz, with ``clk_period`` at 8.696 ns, a goal of a period of at most
+8.696 ns, and power from the workload at that clock. Its ``[frozen]`` table holds the
+spare revision's base layers (every cell and fill in its place), pins, pin order, outline
+and clock tree, and the wires, vias and fill of Via3 to TopMetal2. Make ``fix-source``
+must have run first::
 
     make fix fix-source
     signoff run signoff/icache-fix.toml

@@ -56,3 +56,10 @@ $(SPARE)/6_final.def $(SPARE)/6_final.v $(SPARE)/6_final.spef: $(SPARE)/6_final.
 
 $(SPARE)/6_final.gds: $(SPARE)/gds.digest
 	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(SPARE)/6_final.def $@
+
+# The hand-off table of the spare flops, committed: make doc/spare_flops.rst after make spare
+.PHONY: spare-handoff
+spare-handoff: doc/spare_flops.rst
+
+doc/spare_flops.rst: $(SPARE)/6_final.def flow/spare_handoff.py
+	$(FINISH_ENV) $(PYTHON_EXE) flow/spare_handoff.py $< $@
