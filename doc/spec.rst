@@ -751,6 +751,17 @@ repairs again. Covering that tail everywhere would cost about 0.5 ns on every pa
 than the clock raise takes off. A path that it makes critical shows up in sign-off's
 slack check, and an ECO round on the routed database is the place to mend it.
 
+A later look at release 1.1's fix revision put a figure on that RC. Sign-off takes the
+kit's nominal extraction and scales its capacitance by 1.12 at the slow corner and 0.88
+at the fast one, while the stages extract at nominal. With the stage's own extraction
+scaled by 1.12, the largest d over the endpoints within 1 ns of the worst fell from
+0.584 to 0.053 ns, and with sign-off's own parasitics to 0.094 ns (run record "Metal-only
+fix"). The frozen flow keeps
+its margins, so that the 110 MHz database still rebuilds. The ECO stages after it time
+their result on sign-off's parasitics instead (*Clock-raise and fix revisions*, section
+Timing on sign-off's parasitics), and ``make margin-study`` lists the 20 endpoints
+nearest sign-off's worst with each stage's slack of them.
+
 Earlier layouts repaired with 0.382 ns, the period that the clock raise takes off, which
 closed the base at 115 MHz. With 0.05 ns the base still keeps about 0.7 ns at 110 MHz,
 because most paths are short of the period by far after synthesis, and the figures are in
@@ -884,7 +895,7 @@ whole 3.4 mm\ :sup:`2` core, in the channels between twelve SRAMs, so even the l
 squares are many. And at 115 MHz one cell in ten has less than 0.75 ns of setup slack,
 so most squares near the centre are cut to 60 or 120 um. Half the logic cells lie within
 80 um of a cluster centre, 90% within 140 um, and the farthest 289 um (run record "Spare
-revision"). The spares add about 1% to the cell area and only leakage to the power.
+revision"). The spares add @SPARE_AREA@ of cell area and only leakage to the power.
 
 Fix revision
 ============

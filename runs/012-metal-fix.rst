@@ -58,6 +58,43 @@ through it then missed 8.696 ns::
 took 0.35 and 0.45 ns. The spare plan's price of 0.8 ps per um of wire was too low, and
 with the measured 1.25 ps/um the plan placed clusters closer in this part of the core.
 
+Why the ECO stage read 0.34 ns optimistic
+-----------------------------------------
+
+Release 1.1's ECO stage read the path through its new gate at +1.036 ns at 9.09 ns, and
+sign-off at +0.704 ns. On a copy of that revision each part of the stage's session was
+changed in turn, and the path timed again:
+
+=============================================================== ===========
+session                                                         setup (ns)
+=============================================================== ===========
+stage as it ran: both corners, nominal SPEF, test inputs free   +1.0363
+one corner, test inputs held, same SPEF                         +1.0363
+sign-off's extraction with its capacitance factor taken out     +1.0514
+sign-off's slow SPEF, layout tool as the timer                  +0.7041
+sign-off's timer on its own database and SPEF                   +0.7043
+=============================================================== ===========
+
+The whole gap is the capacitance. Sign-off scales the kit's nominal extraction by 1.12 at
+the slow corner (``C_UNIT 1.12 PF``) and by 0.88 at the fast one, and the stage read the
+nominal one for both. Before that factor the two extractions agree (502.0 against
+495.5 pF in all, the largest difference 8.5 fF on one net). On the path the data output
+of the capture flop grew from 132.9 to 151.1 fF and a buffer's net from 378.8 to 424.7
+fF, and the four stages ahead of the new gate lost 0.284 ns. The session set-up and the
+timer cost nothing, and the layout tool's extraction of the rerouted nets moved the path by
+0.2 ps against sign-off's. At the fast corner the same
+cause made the stage read hold through the gate 11 ps optimistic.
+
+The same factor runs through the whole flow. Over the 1,654 endpoints within 1 ns of
+sign-off's worst on that revision, the final stage read at most 0.584 ns more slack
+than sign-off, at most 0.053 ns once its extraction was scaled by 1.12, and at most 0.094
+ns on sign-off's parasitics (one SRAM enable input, which the layout tool reads 94 ps
+better on the same parasitics). ``flow/eco_parasitics.py`` and ``flow/eco_timing.tcl``
+now time every ECO revision on sign-off's parasitics of its start database, with the
+layout tool's extraction only for the nets that changed. On release 1.1's revision that
+read the path through the gate at +0.7045 ns (sign-off +0.7043) and hold through it at
++0.4582 ns (sign-off +0.4562).
+
 Timing through the spare
 ------------------------
 
