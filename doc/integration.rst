@@ -5,9 +5,9 @@ Integration notes
 The ``icache`` block is a hard macro of 3,680 x 920 um on IHP SG13G2. The MCU places
 one copy per core, with the core's pipeline to the south and the flash controller and bus
 matrix to the north. One layout serves two speed grades, 110 MHz for the stepping that
-ships now and 115 MHz for the next. The next stepping also takes the fix revision, which
-corrects a parity refetch fault with one gate on the same layout. These notes list what the chip must provide and
-respect. The ports and registers are specified in *Instruction cache interface*, and the
+ships now and 115 MHz for the next. The next stepping is the fix revision, which carries
+spare cells in its base layers and corrects a parity refetch fault with one of them, in
+the metal layers. These notes list what the chip must provide and respect. The ports and registers are specified in *Instruction cache interface*, and the
 design in *Instruction cache specification*.
 
 Hand-off views
@@ -53,7 +53,10 @@ so any timer reads them. Every view is rebuilt by ``make`` when the content of i
 inputs changes.
 
 The clock-raise and fix revisions get the same set of files under ``build/icache/eco/``
-and ``build/icache/fix/``, each with its own ``6_final_views/``.
+and ``build/icache/fix/``, each with its own ``6_final_views/`` and a core clock of
+8.696 ns. The spare revision's layout, netlist, SPEF and GDS are under
+``build/icache/spare/``. It has no views of its own, since it ships only as the base of
+the fix revision.
 
 ``make check-views`` holds the views to the routed block at both corners and for every
 revision. The LEF's pins must equal the final DEF's in name, direction, layer, edge and
@@ -89,9 +92,9 @@ base        110 MHz      ``build/icache/6_final.*``       +0.709 ns      +0.026 
             (9.09 ns)                                     (icache-base)  (icache-base)
 clock raise 115 MHz      ``build/icache/eco/6_final.*``   +0.315 ns      +0.026 ns
             (8.696 ns)                                    (icache-eco)   (icache-eco)
-spare       110 MHz      ``build/icache/spare/6_final.*`` @SPARE_SETUP@      @SPARE_HOLD@
+spare       110 MHz      ``build/icache/spare/6_final.*`` +0.705 ns      +0.027 ns
             (9.09 ns)                                     (icache-spare) (icache-spare)
-fix         115 MHz      ``build/icache/fix/6_final.*``   @FIX_SETUP@      @FIX_HOLD@
+fix         115 MHz      ``build/icache/fix/6_final.*``   +0.310 ns      +0.027 ns
             (8.696 ns)                                    (icache-fix)   (icache-fix)
 =========== ============ ================================ ============== ==============
 

@@ -895,7 +895,7 @@ whole 3.4 mm\ :sup:`2` core, in the channels between twelve SRAMs, so even the l
 squares are many. And at 115 MHz one cell in ten has less than 0.75 ns of setup slack,
 so most squares near the centre are cut to 60 or 120 um. Half the logic cells lie within
 80 um of a cluster centre, 90% within 140 um, and the farthest 289 um (run record "Spare
-revision"). The spares add @SPARE_AREA@ of cell area and only leakage to the power.
+revision"). The spares add 23,685 um\ :sup:`2` (4.0%) of cell area and only leakage to the power.
 
 Fix revision
 ============

@@ -113,7 +113,32 @@ the fix revision's stage therefore holds every other net (run record "Metal-only
 Results
 -------
 
-@SPARE_RESULTS@
+Sign-off of the spare revision in the release run (run record "Release 1.2"),
+against the 110 MHz database in the same run:
+
+================================= ===================== =====================
+figure                            110 MHz database      spare revision
+================================= ===================== =====================
+verdict                           PASS                  PASS
+setup, slow corner, 9.09 ns       +0.709 ns             +0.705 ns
+hold, fast corner                 +0.026 ns             +0.027 ns
+setup at 8.696 ns (ECO timing)    +0.315 ns             +0.316 ns
+power, workload (typical)         56.15 mW              56.18 mW
+leakage                           10.09 uW              10.38 uW
+static IR drop, worst rail        3.29 mV               3.29 mV
+placed cells / cell area          35,278 / 0.5960 mm2   37,097 / 0.6197 mm2
+utilization (own check)           52.4%                 53.1%
+frozen: added, removed, resized,  \-                    1,819, 0, 0, 0, 855
+moved, nets rerouted
+drc (main deck) / lvs / routing   pass                  pass
+================================= ===================== =====================
+
+``frozen`` passed on pins, pin order, outline, placement and clock tree, with
+"frozen.except allows 107 changes", the spare flops. The own floorplan check and scan
+shift passed on the spare layout with "107 spare flops, tied off and outside the chains",
+and ``make check-spare-bad`` saw both fail on ``spare_c001_sdfrbpq_1`` with its clock on
+a clock leaf. The ECO timing (``make spare-timing``) read +0.710 ns setup and +0.026 ns
+hold at 9.09 ns, within 5 ps of sign-off.
 
 Not checked
 -----------

@@ -33,7 +33,7 @@ nets whose pins changed with every other net held as special wiring
     layers above Metal3 with changed wiring: 0
     router DRC markers: 0
     antenna violations: 0
-    stage time: @STAGE_TIME@
+    stage time: 23.8 s
 
 The two tie nets lost the spare's inputs and keep their tie cells, which still feed the
 cluster's other spares. ``u_refill.parity_pending`` had a Metal4 jog, which the stage kept
@@ -105,31 +105,56 @@ corner a session:
 ================================= ============ ============ ============
 figure                            9.09 ns      8.696 ns     sign-off
 ================================= ============ ============ ============
-worst setup, slow                 +0.704       +0.310       @FIX_SETUP@
-setup through spare_c057_or2_1    +0.740       +0.346       +0.349
-worst hold, fast                  +0.027       +0.027       @FIX_HOLD@
-hold through spare_c057_or2_1     +0.470       +0.470       \-
+worst setup, slow                 +0.704       +0.310       +0.310
+setup through spare_c057_or2_1    +0.735       +0.341       +0.3425
+worst hold, fast                  +0.027       +0.027       +0.027
+hold through spare_c057_or2_1     +0.474       +0.474       \-
 ================================= ============ ============ ============
 
-The sign-off column is the fix revision's run at 8.696 ns (@FIX_RUN@). Its setup report
-lists the path through the spare at +0.349 ns, 3 ps from the ECO timing. Sign-off's hold
+The sign-off column is the fix revision's run at 8.696 ns in the release run (run record
+"Release 1.2"). Its setup report lists the path through the spare at +0.3425 ns, 1.5 ps
+from the ECO timing. Sign-off's hold
 report lists no path through the spare, because the gate's paths hold by far more than
 the worst. The worst path through the spare at sign-off::
 
     g_way[1].u_capture.data[14]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
     _27560_/X (sg13g2_or2_1)                 _05005_
-    spare_c057_or2_1/X (sg13g2_or2_1)       15.6 fF   0.2454 ns  6.8387
+    spare_c057_or2_1/X (sg13g2_or2_1)       16.9 fF   0.2504 ns  6.8426
     u_regs.error_count[31]$_DFFE_PP0P_/D
-    slack (MET)                                                   0.3490
+    slack (MET)                                                   0.3425
 
-The spare adds 0.245 ns with 15.6 fF of load, against 0.262 ns and 16.7 fF for the gate
+The spare adds 0.250 ns with 16.9 fF of load, against 0.262 ns and 16.7 fF for the gate
 that release 1.1 placed beside its loads, so the 54 um to the cluster cost nothing
 measurable on this path.
 
 Results
 -------
 
-@FIX_RESULTS@
+Sign-off of the fix revision in the release run, against the spare revision:
+
+================================= ===================== =====================
+figure                            spare revision        fix revision
+================================= ===================== =====================
+verdict                           PASS (9.09 ns)        PASS (8.696 ns)
+setup, slow corner                +0.705 ns at 9.09     +0.310 ns at 8.696
+hold, fast corner                 +0.027 ns             +0.027 ns
+power, workload (typical)         56.18 mW at 110 MHz   58.68 mW at 115 MHz
+static IR drop, worst rail        3.29 mV               3.44 mV
+frozen: added, removed, resized,  \-                    0, 0, 0, 0, 5
+moved, nets rerouted
+masks changed                     \-                    Metal1, Via1, Metal2,
+                                                        Via2, Metal3
+router markers / antennas         0 / 0                 0 / 0
+mutants, all / control            29 of 30, 20 of 20    29 of 30, 20 of 20
+coverage, lines / branches        100%, 100%            100%, 100%
+================================= ===================== =====================
+
+``frozen`` passed all 13 items: base layers, pins, pin order, outline, clock tree, and
+each of Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 with
+"0 changes". Release 1.1's fix revision read +0.704 ns at 9.09 ns and +0.336 ns at
+8.696 ns in the reports. The stepping reads +0.735 ns at 9.09 ns in the ECO timing and
++0.310 ns at 8.696 ns at sign-off, and its worst path is no longer the one through the
+fix.
 
 Not checked
 -----------

@@ -146,3 +146,48 @@ it is committed as written.
      - 0
      - 0 (main deck; extra sets left out)
      - 0.574
+   * - 011 spare revision, first plan (0.8 ps/um)
+     - 48 entries, 9.09 ns, 59 clusters
+     - final, GDS, sign-off (not recorded)
+     - +0.714 (sign-off)
+     - 0
+     - +0.026 (sign-off, fast)
+     - 0
+     - 0 (main deck), 0 router markers
+     - 0.587
+   * - 011 spare revision, 107 clusters (1.25 ps/um)
+     - 48 entries, 9.09 ns
+     - final, GDS, sign-off (run record 013)
+     - +0.705 (sign-off)
+     - 0
+     - +0.027 (sign-off, fast)
+     - 0
+     - 0 (main deck), 0 router markers
+     - 0.598
+   * - 012 metal-only fix on the first spare plan
+     - 48 entries, patched RTL, 8.696 ns
+     - final, ECO timing
+     - -0.078 at 8.696 ns (ECO timing, through spare_c029_or2_1)
+     - -0.078
+     - +0.027 (ECO timing, fast)
+     - 0
+     - 0 router markers
+     - 0.587
+   * - 012 metal-only fix, spare_c057_or2_1
+     - 48 entries, patched RTL, 8.696 ns
+     - final, GDS, sign-off (run record 013)
+     - +0.310 (sign-off)
+     - 0
+     - +0.027 (sign-off, fast)
+     - 0
+     - 0 (main deck), 0 router markers
+     - 0.598
+   * - 013 release 1.2, whole sign-off of four revisions
+     - 48 entries, 9.09 and 8.696 ns, spare, fix
+     - sign-off, SIGNOFF PASS (base, spare, fix), OPEN (eco, frozen)
+     - +0.709 / +0.315 / +0.705 / +0.310 (sign-off)
+     - 0
+     - +0.026 / +0.026 / +0.027 / +0.027 (sign-off, fast)
+     - 0
+     - 0 (main deck; extra sets left out)
+     - 0.574 / 0.574 / 0.598 / 0.598

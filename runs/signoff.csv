@@ -31,16 +31,31 @@ icache-eco,timed_endpoints,21512
 icache-eco,wire_length_um,3.38546e+06
 icache-fix,bench_hit_ipc_x100,195
 icache-fix,bench_hit_latency_cycles,4
-icache-fix,cell_area_um2,596054
+icache-fix,cell_area_um2,619730
 icache-fix,core_area_um2,3.27842e+06
 icache-fix,die_area_um2,3.3856e+06
 icache-fix,excepted_endpoints,1852
 icache-fix,exceptions,18
-icache-fix,hold_slack_ns,0.026437
-icache-fix,max_delays_ns,49.09
-icache-fix,period_ns,9.09
-icache-fix,power_mw,56.1536
-icache-fix,setup_slack_ns,0.704266
+icache-fix,hold_slack_ns,0.02741
+icache-fix,max_delays_ns,48.696
+icache-fix,period_ns,8.696
+icache-fix,power_mw,58.6751
+icache-fix,setup_slack_ns,0.310437
 icache-fix,synth_cells,27104
 icache-fix,timed_endpoints,21512
-icache-fix,wire_length_um,3.38555e+06
+icache-fix,wire_length_um,3.41825e+06
+icache-spare,bench_hit_ipc_x100,195
+icache-spare,bench_hit_latency_cycles,4
+icache-spare,cell_area_um2,619730
+icache-spare,core_area_um2,3.27842e+06
+icache-spare,die_area_um2,3.3856e+06
+icache-spare,excepted_endpoints,1852
+icache-spare,exceptions,18
+icache-spare,hold_slack_ns,0.027435
+icache-spare,max_delays_ns,49.09
+icache-spare,period_ns,9.09
+icache-spare,power_mw,56.1826
+icache-spare,setup_slack_ns,0.70473
+icache-spare,synth_cells,27350
+icache-spare,timed_endpoints,21512
+icache-spare,wire_length_um,3.41814e+06

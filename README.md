@@ -22,7 +22,105 @@ microarchitecture*, *Peripheral units of the instruction cache* and *Protocol mo
 
 ## Release 1.2
 
-@RELEASE_12@
+Release 1.2 is commit 120d192. It adds the spare revision and replaces release 1.1's fix
+revision with the next stepping, wired from spares in metal only and signed off at 115
+MHz. The RTL, scripts and 110 MHz layout of release 1.0 are unchanged. Every figure below
+comes from `make signoff` on a clean checkout of that commit with `SIGNOFF_FLAGS=--record`
+(49 min 35 s), followed by a run of each revision with `--release` (run record 013,
+figures in `runs/signoff.csv`). Later commits change only documents and records.
+
+| revision | what it is | `make signoff --record` | `--release` |
+|---|---|---|---|
+| icache-base | 110 MHz, from the RTL of release 1.0 | SIGNOFF PASS | @BASE_RELEASE@ |
+| icache-eco | 115 MHz clock raise on the 110 MHz database, no cell changed | SIGNOFF OPEN on `frozen` (`tool:` row) | @ECO_RELEASE@ |
+| icache-spare | 110 MHz database with 107 clusters of spare cells, same function | SIGNOFF PASS | @SPARE_RELEASE@ |
+| icache-fix | the next stepping: the parity fix on a spare OR gate, metal only, 115 MHz | SIGNOFF PASS | @FIX_RELEASE@ |
+
+* The **spare revision** adds 1,391 spare cells (13 kinds, a scan flop with reset among
+  them) and 428 tie cells in 107 clusters, placed where slack at 115 MHz is shortest most
+  densely (*Instruction cache specification*, section Spare cells). Every cell of release
+  1.0 stays in its place, and the spare flops are tied off outside the clock tree and the
+  chains, which the `frozen` check and the own scan and floorplan checks hold.
+* The **fix revision** corrects the parity refetch fault that release 1.0 lists under
+  Known limitations: a parity error that met a waiting refetch invalidated its line with
+  no refetch, so a line of a locked way left that way. The RTL change is one gate
+  (`eco/parity-refetch.patch`). On the layout it is `spare_c057_or2_1`, 54 um from its
+  loads. Only connections changed: no cell was added, removed, resized or moved, and five
+  nets were routed on Metal1 to Metal3 with every other net held. The `frozen` check holds
+  the spare revision's base layers and the masks from Via3 up. Run 6 of the testbench has
+  the new case, which fails on the frozen RTL (`make fix-test-frozen`).
+* The ECO revisions are timed on sign-off's parasitics of their start database
+  (`make eco-timing`). Release 1.1's stage read the path through its gate 0.34 ns
+  optimistic, because sign-off scales the nominal extraction's capacitance by 1.12 at
+  the slow corner. The path through the spare now reads +0.341 ns in the ECO timing
+  and +0.3425 ns at sign-off (run record 012).
+* The **115 MHz clock raise (icache-eco) is not signed off**, as in release 1.0: the base
+  already meets 8.696 ns, so its ECO round changes no cell, and the `frozen` check
+  refuses a final layout equal to its start. That item is the one `tool:` row of
+  `signoff/pending`. The 115 MHz grade ships as the fix revision.
+* The kit's extra DRC rule sets are left out of sign-off (`[decks] extra_rules = false`).
+  They ran once on the release 1.0 GDS (run record 009), and the latch-up set (LU.c,
+  LU.c1) had not finished after 300 minutes.
+
+Release 1.0's commit 1d6dfd9 still rebuilds its DEF byte for byte, and release 1.1's
+commit 3c719f2 its fix revision's DEF (run record 013). The outline is 3,680 x 920 um (die
+area 3,385,600 um2), with a core of 3,659.52 x 895.86 um.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at the slow corner with 5% OCV | 110 MHz (9.09 ns) | +0.709 ns (base), +0.705 ns (spare) | sign-off, run record 013 |
+| core clock of the next stepping | 115 MHz (8.696 ns) | +0.310 ns (fix), +0.315 ns (clock raise, 0 cells changed) | sign-off, run record 013 |
+| hold, fast corner | 0 ns | +0.026 ns (base, clock raise), +0.027 ns (spare, fix) | sign-off, run record 013 |
+| hit latency, request to instruction port | 5 cycles at most | 4 cycles | sign-off `bench`, run record 013 |
+| sustained hit throughput | at least 190 per 100 cycles | 195 | sign-off `bench`, run record 013 |
+| utilization, scan-inserted cells and SRAMs over the core | 52% | 51.7% placed; 53.1% with the spares | own floorplan check, run record 013 |
+| outline | 4:1, die area at most 3,385,600 um2 | 3,680 x 920 um | sign-off `goals`, run record 013 |
+| clock skew along the strip | 0.6 ns at most | 0.260 ns slow, 0.137 ns fast | own skew script, run record 013 |
+| port registers from the mean arrival | 0.4 ns at most (own budget) | 0.199 ns slow, 0.089 ns fast | own skew script, run record 013 |
+| static IR drop per rail | 3% | 0.27% (3.29 mV) at 110 MHz, 0.29% (3.44 mV) for the fix at 115 MHz | sign-off `ir`, run record 013 |
+| power, workload at the typical corner | none | 56.15 mW (base), 56.18 mW (spare) at 110 MHz; 58.68 mW (fix) at 115 MHz | sign-off `power`, run record 013 |
+| size | about 29,000 cells | 27,350 cells synthesized, 35,278 after scan, clock tree and repair, 37,097 with the spares | sign-off `size`, run records 005 and 013 |
+| routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met, 0 router markers; the fix's wiring on Metal1 to Metal3 | own top-metal check and sign-off `frozen`, run record 013 |
+| LVS and DRC | clean, no waiver | LVS passed; DRC main deck 0 markers (every revision); on the release 1.0 GDS five extra sets 0 markers, the latch-up set unfinished | sign-off `lvs`, `drc`, run records 009 and 013 |
+| mutants caught | 85% of all, 70% in control | 29 of 30, 20 of 20 (each revision) | sign-off `mutants`, run record 013 |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off `coverage`, run record 013 |
+
+Open items and known limits:
+
+* `icache-eco:frozen` (`tool:` row in `signoff/pending`), as above.
+* The extra DRC rule sets are not part of sign-off, and the latch-up set has not run to
+  its end on any layout of this block (run records 006 and 009). They have not run on the
+  spare or fix layouts.
+* The spare cells pass 3% of the instances (5.2% with tie cells, 3.9% without), for the
+  reasons that the specification gives, and add 23,685 um2 (4.0%) of cell area.
+* The spare stage let the router move the wiring of 427 neighbouring nets, 24 clock nets
+  among them, while it routed the tie nets. No cell moved and timing is unchanged, and the
+  revision is a new base layer set anyway (run record 011).
+* The metal-only stage has been run on one patch of one gate. A patch of several gates,
+  a gate that the spares lack (`nor2b`, `nand2b`) or a new register stops it. A spare
+  flop in use has not been tried (*Spare flop connection* lists where each can be
+  clocked and scanned).
+* The mutant that holds bit 7 of the data byte parity errors at 0 survives in every
+  revision, because no port can make a parity error in bytes 1 to 7 and the testbench
+  may not reach inside the design. This and the other limits of the testbench are in
+  `tb/README.rst`, Limits of the checks (the fix revision's copy adds two on its new
+  case).
+* The fix revision's search for its change (`flow/eco_patch.py`) handles a change that
+  one net of the routed netlist can take. A change that needs a copied cone or a new
+  register stops it with a message.
+* The frozen flow's stages read setup up to 0.58 ns optimistic on some paths against
+  sign-off, for the same capacitance factor (*Instruction cache specification*, section
+  Setup repair margins). Its margins stay, so that release 1.0 still rebuilds.
+* The known limitations of the design are listed in *Instruction cache specification*,
+  section Known limitations.
+
+The hand-off views are under `build/icache/` (110 MHz), `build/icache/eco/` (115 MHz
+clock raise) and `build/icache/fix/` (the stepping), as *Integration notes*, section
+Hand-off views, lists, and the spare revision's layout under `build/icache/spare/`. The
+timing, clock latency and IR reports of the base, clock-raise and fix revisions are
+written by `make reports` to `build/icache/reports/signoff-REVISION/`, the fix revision
+also at 9.09 ns (`signoff-fix-909`). The ECO scripts and the fix's patch are described
+in `eco/README.rst`.
 
 ### Release 1.1
 
@@ -71,8 +169,12 @@ unknown after reset (`make four-state`), clock skew along the strip and port-reg
 spread (`scripts/check_clock_skew.tcl`), nothing on TopMetal2
 (`scripts/check_topmetal2.py`), and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and the hand-off views against the routed block
-(`make check-views`, tolerance in *Integration notes*, section Hand-off views). For the
-fix revision, `make fix-test-frozen` passes only when the new test fails on the frozen
+(`make check-views`, tolerance in *Integration notes*, section Hand-off views). The
+floorplan check and the scan shift also run on the spare and fix layouts
+(`make check-spare-layouts`), where they hold every spare flop to its ties (clock and
+scan enable on a tie-low cell, reset on a tie-high cell) and out of the chains, and
+`make check-spare-bad` passes only when both fail on a spare flop whose clock is on a
+clock leaf. For the fix revision, `make fix-test-frozen` passes only when the new test fails on the frozen
 RTL, and `make check-eco-patch-bad` only when the patch search refuses a netlist with a
 second, unrelated change. Each was seen to fail on a bad input. The SDC sets no
 clock-path slew limit, so no clock slew script is needed. Flat timing across a hierarchy
