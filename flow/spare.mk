@@ -63,3 +63,7 @@ spare-handoff: doc/spare_flops.rst
 
 doc/spare_flops.rst: $(SPARE)/6_final.def flow/spare_handoff.py
 	$(FINISH_ENV) $(PYTHON_EXE) flow/spare_handoff.py $< $@
+
+# Picture of the spares and the one the fix uses, committed: make runs/icache_spares.png
+runs/icache_spares.png: $(FIX)/6_final.def flow/spare_picture.py
+	$(FINISH_ENV) $(PYTHON_EXE) flow/spare_picture.py $< $@ $$(sed -n 's/^cells used: [0-9]* *//p' $(LAYOUT_REPORTS)/fix_eco.rpt)

@@ -89,6 +89,10 @@ um           cells   cumulative
 200 to 289   220     100%
 ============ ======= ==========
 
+``runs/icache_spares.png`` shows the clusters on the fix revision's layout (``make
+runs/icache_spares.png``), with each spare drawn 6 um larger than it is so that it shows
+at that scale.
+
 The stage
 ---------
 

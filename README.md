@@ -27,7 +27,8 @@ revision with the next stepping, wired from spares in metal only and signed off 
 MHz. The RTL, scripts and 110 MHz layout of release 1.0 are unchanged. Every figure below
 comes from `make signoff` on a clean checkout of that commit with `SIGNOFF_FLAGS=--record`
 (49 min 35 s), followed by a run of each revision with `--release` (run record 013,
-figures in `runs/signoff.csv`). Later commits change only documents and records.
+figures in `runs/signoff.csv`). Later commits change only documents and records, and add
+the picture of the spares below with its script.
 
 | revision | what it is | `make signoff --record` | `--release` |
 |---|---|---|---|
@@ -61,6 +62,8 @@ figures in `runs/signoff.csv`). Later commits change only documents and records.
 * The kit's extra DRC rule sets are left out of sign-off (`[decks] extra_rules = false`).
   They ran once on the release 1.0 GDS (run record 009), and the latch-up set (LU.c,
   LU.c1) had not finished after 300 minutes.
+
+![Spare cells of the fix revision: SRAMs grey, logic blue, the 107 clusters red, the spare that the fix uses in the green square (make runs/icache_spares.png)](runs/icache_spares.png)
 
 Release 1.0's commit 1d6dfd9 still rebuilds its DEF byte for byte, and release 1.1's
 commit 3c719f2 its fix revision's DEF (run record 013). The outline is 3,680 x 920 um (die
