@@ -72,7 +72,9 @@ square (um)    squares where
 Each of the 107 clusters holds one of each of the 13 spare kinds (``inv_1``, ``inv_4``,
 ``buf_4``, ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``,
 ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``sdfrbpq_1``), three ``tielo`` and one ``tiehi``:
-1,391 spares and 428 tie cells. The count passes 3% of the database, for the reasons
+1,391 spares and 428 tie cells. Each cluster's square, slack, centre and cells are
+listed in ``build/icache/spare/plan.rpt``, and the place of each cluster's flop in
+*Spare flop connection*. The count passes 3% of the database, for the reasons
 that the specification gives. A cluster spans 37 x 37 um on average, and up to
 163 x 140 um where free sites clear of Metal1 wiring are scarce.
 

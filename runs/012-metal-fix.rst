@@ -123,7 +123,10 @@ the worst. The worst path through the spare at sign-off::
     u_regs.error_count[31]$_DFFE_PP0P_/D
     slack (MET)                                                   0.3425
 
-The spare adds 0.250 ns with 16.9 fF of load, against 0.262 ns and 16.7 fF for the gate
+The wire that each changed net gained, on sign-off's slow-corner capacitance (the merge
+log of ``make fix-timing``): ``_05005_`` from 2.3 to 6.7 fF, the new ``fix_net_1`` 9.7 fF,
+and ``u_refill.parity_pending`` from 21.5 to 34.0 fF, about 27 fF or 130 um of wire in
+all. The spare adds 0.250 ns with 16.9 fF of load, against 0.262 ns and 16.7 fF for the gate
 that release 1.1 placed beside its loads, so the 54 um to the cluster cost nothing
 measurable on this path.
 
