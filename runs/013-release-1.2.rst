@@ -122,6 +122,33 @@ The clock skew check, the top metal check and the views check ran on the base, c
 and fix layouts. The first two were not run on the spare layout, which has no views of its
 own, but its sign-off ``clocks`` and ``routing`` checks passed.
 
+Margin study
+------------
+
+``make margin-study`` ran on the same build after the recorded run (4 s), with the new
+list of the endpoints nearest sign-off's worst::
+
+    sign-off: 10301 endpoints, worst setup slack 0.709 ns, 1629 endpoints within 1.0 ns of it
+    stage         pairs stage worst   max d   p99 d median d  endpoint of max d
+    2_place        1629       0.690   1.689   1.022    0.155  g_way[1].u_data_sram.u_macro/A_DIN[15]
+    3_cts          1629       0.664   0.623   0.187   -0.050  g_way[1].u_data_sram.u_macro/A_DIN[15]
+    4_1_groute     1629       0.676   0.851   0.266    0.016  u_btic.train2_match[22]$_DFFE_PP_/D
+    6_final        1629       0.725   0.584   0.367    0.101  g_way[0].u_data_sram.u_macro/A_DIN[10]
+
+    20 endpoints nearest sign-off's worst: slack in ns
+    sign-off     2_place       3_cts  4_1_groute     6_final  endpoint
+       0.709       0.690       0.681       0.676       0.730  u_fetch_addr.next_address[30]$_DFFE_PP_/D
+       0.722       0.968       0.723       0.889       0.828  u_queue.g_entry[3].stored[49]$_DFFE_PP_/D
+       0.745       0.697       0.729       0.750       0.725  u_btic.train1_next_group[30]$_DFFE_PP_/D
+       ...
+       0.861       0.997       0.868       1.045       0.956  u_queue.g_entry[3].stored[64]$_DFFE_PP_/D
+
+Among these 20 endpoints the final stage reads up to 0.135 ns more than sign-off, on the
+queue entries' ``stored`` bits, whose paths cross the core on long wires. That is more
+than the 0.05 ns repair margins, and it is the 1.12 capacitance factor of *Instruction
+cache specification*, section Setup repair margins. At the worst endpoint itself the
+final stage reads 0.021 ns more (+0.730 against +0.709 ns).
+
 Earlier releases
 ----------------
 
@@ -136,4 +163,3 @@ Not run
 
 * The kit's extra DRC rule sets, on the spare and fix layouts (``make drc-extra``). They
   ran only on the release 1.0 GDS (run record 009).
-* ``make margin-study`` with the new ``--near 20`` list.
