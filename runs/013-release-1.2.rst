@@ -38,7 +38,16 @@ Sign-off
 
 With the release bars:
 
-@RELEASE@
+The four runs took 31 min 10 s side by side at 4 cores each::
+
+    SIGNOFF PASS icache-base: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL icache-eco (not signed off): 29 passed; failed: frozen; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS icache-spare: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS icache-fix: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The ``record`` check passed in all four (17 of 17 figures within 2% of the file that the
+recorded run wrote). The release bars allow no open item, so the clock raise's ``tool:``
+row fails there, as in releases 1.0 and 1.1.
 
 ============================= ================ ================ ================ ================
 figure                        icache-base      icache-eco       icache-spare     icache-fix

@@ -32,10 +32,10 @@ the picture of the spares below with its script.
 
 | revision | what it is | `make signoff --record` | `--release` |
 |---|---|---|---|
-| icache-base | 110 MHz, from the RTL of release 1.0 | SIGNOFF PASS | @BASE_RELEASE@ |
-| icache-eco | 115 MHz clock raise on the 110 MHz database, no cell changed | SIGNOFF OPEN on `frozen` (`tool:` row) | @ECO_RELEASE@ |
-| icache-spare | 110 MHz database with 107 clusters of spare cells, same function | SIGNOFF PASS | @SPARE_RELEASE@ |
-| icache-fix | the next stepping: the parity fix on a spare OR gate, metal only, 115 MHz | SIGNOFF PASS | @FIX_RELEASE@ |
+| icache-base | 110 MHz, from the RTL of release 1.0 | SIGNOFF PASS | SIGNOFF PASS |
+| icache-eco | 115 MHz clock raise on the 110 MHz database, no cell changed | SIGNOFF OPEN on `frozen` (`tool:` row) | SIGNOFF FAIL on `frozen` alone (no open item allowed) |
+| icache-spare | 110 MHz database with 107 clusters of spare cells, same function | SIGNOFF PASS | SIGNOFF PASS |
+| icache-fix | the next stepping: the parity fix on a spare OR gate, metal only, 115 MHz | SIGNOFF PASS | SIGNOFF PASS |
 
 * The **spare revision** adds 1,391 spare cells (13 kinds, a scan flop with reset among
   them) and 428 tie cells in 107 clusters, placed where slack at 115 MHz is shortest most
