@@ -15,6 +15,8 @@ include flow/flow.mk
 include flow/finish.mk
 include flow/fix.mk
 include tools/fix.mk
+include flow/lp.mk
+include tools/lp.mk
 include flow/eco_timing.mk
 include flow/spare.mk
 include flow/pictures.mk
@@ -22,6 +24,7 @@ include flow/views.mk
 include flow/reports.mk
 include models/model.mk
 include scripts/checks.mk
+-include scripts/lockstep.mk
 
 # Continuous integration: the function checks of the frozen RTL and of the fix revision's
 # patched copy, the fix's test on the frozen RTL, the flow through global placement with
