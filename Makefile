@@ -26,15 +26,17 @@ include models/model.mk
 include scripts/checks.mk
 -include scripts/lockstep.mk
 
-# Continuous integration: the function checks of the frozen RTL and of the fix revision's
-# patched copy, the fix's test on the frozen RTL, the flow through global placement with
-# its equivalence proof, the early sign-off run and the floorplan check
+# Continuous integration: the function checks of the frozen RTL and of the patched copies
+# of both steppings, the fix's test on the frozen RTL, the flow through global placement
+# with its equivalence proof, the early sign-off run and the floorplan check
 test:
 	signoff lock
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
 	$(MAKE) fix-source
 	signoff run signoff/$(DESIGN)-fix.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fix-function -j $(THREADS)
 	$(MAKE) fix-test-frozen
+	$(MAKE) lp-source lp-bench-equal
+	signoff run signoff/$(DESIGN)-lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-function -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_1_gpl.def --out build/signoff/ci-early -j $(THREADS)
@@ -87,3 +89,24 @@ runs/icache_layout.png: $(BUILD)/6_final.def flow/picture.tcl
 	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(BUILD)/readme/icache PICTURE_DEMAND=0 PICTURE_WIDTH=900 \
 		$(PICTURE_TOOL) flow/picture.tcl > $(LAYOUT_LOGS)/readme_picture.log 2>&1
 	cp $(BUILD)/readme/icache_layout.png $@
+
+# Workload power by group (SRAMs by role, clock network, registers, other logic, leakage)
+# from the sign-off runs of make signoff, and the same on a listing with one SRAM left out,
+# which must fail
+POWER_RUNS := base-110:$(SIGNOFF_OUT)/$(DESIGN)-base fix-115:$(SIGNOFF_OUT)/$(DESIGN)-fix \
+	lp-115:$(SIGNOFF_OUT)/$(DESIGN)-lp
+POWER_BAD := $(BUILD)/checks/power_bad
+
+.PHONY: power-breakdown check-power-breakdown-bad
+
+power-breakdown: scripts/power_breakdown.py
+	mkdir -p $(LAYOUT_REPORTS)
+	python3 scripts/power_breakdown.py $(subst :,=,$(POWER_RUNS)) | tee $(LAYOUT_REPORTS)/power_breakdown.txt
+
+check-power-breakdown-bad: scripts/power_breakdown.py tests/cases/power/drop_tag_sram.sed
+	rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/power
+	cp $(SIGNOFF_OUT)/$(DESIGN)-fix/report.json $(POWER_BAD)/
+	sed -f tests/cases/power/drop_tag_sram.sed $(SIGNOFF_OUT)/$(DESIGN)-fix/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	@if python3 scripts/power_breakdown.py bad=$(POWER_BAD) > $(POWER_BAD)/run.log 2>&1; then \
+		echo "check-power-breakdown-bad: a listing without a tag SRAM was read"; exit 1; fi
+	grep -xF "power_breakdown: $(POWER_BAD): 1 tag SRAMs, expected 2" $(POWER_BAD)/run.log
