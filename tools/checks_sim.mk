@@ -8,3 +8,8 @@ FOUR_STATE_SIMULATOR = $(SIM) -nospecify +define+FUNCTIONAL --threads $(THREADS)
 
 # Verilog of a placed DEF with every port kept, the scan outputs too
 DEF_TO_NETLIST = DROP_PORTS= $(PNR) -no_init -exit tools/def_netlist.tcl
+
+# Lockstep of the stepping and the low-power stepping, and the bench's workload with the
+# SRAM monitor bound in (scripts/lockstep.mk): $(call LOCKSTEP_SIMULATOR,TOP), argument file
+# last. One simulation thread and one build thread a run, so that seeds can run side by side.
+LOCKSTEP_SIMULATOR = $(SIM) -nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --seed 1 --top $(1) -f
