@@ -24,11 +24,12 @@ include flow/views.mk
 include flow/reports.mk
 include models/model.mk
 include scripts/checks.mk
--include scripts/lockstep.mk
+include scripts/lockstep.mk
 
 # Continuous integration: the function checks of the frozen RTL and of the patched copies
-# of both steppings, the fix's test on the frozen RTL, the flow through global placement
-# with its equivalence proof, the early sign-off run and the floorplan check
+# of both steppings, the fix's test on the frozen RTL, the short lockstep of the two
+# steppings and its runs on broken memos, the flow through global placement with its
+# equivalence proof, the early sign-off run and the floorplan check
 test:
 	signoff lock
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
@@ -37,6 +38,7 @@ test:
 	$(MAKE) fix-test-frozen
 	$(MAKE) lp-source lp-bench-equal
 	signoff run signoff/$(DESIGN)-lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-function -j $(THREADS)
+	$(MAKE) lockstep-short lockstep-bad
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_1_gpl.def --out build/signoff/ci-early -j $(THREADS)
