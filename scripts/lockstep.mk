@@ -9,7 +9,7 @@ LOCKSTEP_STEP_FILES := $(addprefix $(LOCKSTEP_STEP)/,$(notdir $(RTL_FILES)))
 LOCKSTEP_BENCH := tb/icache_tb_pkg.sv tb/icache_tb_apb_master.sv tb/icache_tb_axi_slave.sv \
 	$(addprefix tests/lockstep/,icache_sram_monitor.sv icache_sram_bind.sv lockstep_core.sv lockstep_cases.sv lockstep_tb.sv)
 LOCKSTEP_TB_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-LOCKSTEP_BAD := memo_keeps_on_refill_write memo_hit_ignores_valid
+LOCKSTEP_BAD := memo_keeps_on_refill_write memo_hit_ignores_valid byte7_parity_stuck
 
 LOCKSTEP_JOBS ?= 4
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8

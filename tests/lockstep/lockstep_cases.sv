@@ -6,6 +6,7 @@ module lockstep_cases (
 );
 
   string  names [$];
+  string  lane_names [8];
   bit     required [string];
   longint counts [string];
 
@@ -47,6 +48,12 @@ module lockstep_cases (
     declare("parity error predecode");
     declare("parity error tag");
     declare("parity error BTIC");
+    declare("SRAM upsets, data bit");
+    declare("SRAM upsets, byte parity bit");
+    foreach (lane_names[lane]) begin
+      lane_names[lane] = $sformatf("parity error data byte %0d alone", lane);
+      declare(lane_names[lane]);
+    end
     declare("INVALIDATE");
     declare("CACHE_EN off");
     declare("BTIC_EN off");
@@ -139,6 +146,11 @@ module lockstep_cases (
         add("parity error data", |lockstep_tb.u_lp.u_way_select.byte_error);
         add("parity error predecode", ^lockstep_tb.u_lp.u_way_select.selected_predecode);
         add("parity error tag", lockstep_tb.u_lp.u_tag.tag_parity_error);
+
+        // One byte lane wrong and nothing else, as a single upset data bit gives
+        if (!lockstep_tb.u_lp.u_tag.tag_parity_error && !(^lockstep_tb.u_lp.u_way_select.selected_predecode))
+          foreach (lane_names[lane])
+            add(lane_names[lane], lockstep_tb.u_lp.u_way_select.byte_error == 8'(1 << lane));
       end
       add("parity error BTIC", lockstep_tb.u_lp.btic_invalidate);
 
@@ -170,7 +182,7 @@ module lockstep_cases (
     lock_before = lockstep_tb.u_lp.way_lock;
   end
 
-  // Sweep delays are counted by the bench
+  // Sweep delays and SRAM upsets are counted by the bench
   function automatic void count(string name);
     counts[name]++;
   endfunction

@@ -173,6 +173,7 @@ module lockstep_tb;
   bit           trace = 0;
   memory_image  image;
   random_source random;
+  random_source upset_random;
   program_generator generator;
 
   always @(posedge clk)
@@ -186,6 +187,7 @@ module lockstep_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
     random = new(seed * 5 + 11);
+    upset_random = new(seed * 13 + 3);
     image = new();
     generator = new(image, random);
     u_axi.image = image;
@@ -471,6 +473,54 @@ module lockstep_tb;
     end
   endtask
 
+  // SRAM upsets
+  // One bit of a stored word flips in the same SRAM of both copies, between clock edges. The
+  // word is in the line that the low-power copy hits in stage A, so the fetch is likely to
+  // read it before the line goes, and the stage-S parity check must then catch it.
+  int upset_permille = 0;
+
+  `define LOCKSTEP_MEMORY(copy, way, sram) copy.g_way[way].sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+  `define LOCKSTEP_FLIP(way) \
+    if (predecode) begin \
+      `LOCKSTEP_MEMORY(u_step, way, u_predecode_sram)[address][position] ^= 1'b1; \
+      `LOCKSTEP_MEMORY(u_lp, way, u_predecode_sram)[address][position] ^= 1'b1; \
+    end else begin \
+      `LOCKSTEP_MEMORY(u_step, way, u_data_sram)[address][position] ^= 1'b1; \
+      `LOCKSTEP_MEMORY(u_lp, way, u_data_sram)[address][position] ^= 1'b1; \
+    end
+
+  function automatic void flip(int way, bit predecode, logic [8:0] address, int position);
+    case (way)
+      0: `LOCKSTEP_FLIP(0)
+      1: `LOCKSTEP_FLIP(1)
+      2: `LOCKSTEP_FLIP(2)
+      default: `LOCKSTEP_FLIP(3)
+    endcase
+  endfunction
+
+  // A data bit of the lane, or the lane's parity bit in the predecode word
+  function automatic void upset(int way, logic [8:0] address, int lane, bit parity_bit);
+    if (trace)
+      $display("cycle %0d: upset way %0d word %03h lane %0d %s", cycle, way, address, lane,
+               parity_bit ? "parity bit" : "data bit");
+    if (parity_bit) begin
+      flip(way, 1, address, 23 + lane);
+      u_cases.count("SRAM upsets, byte parity bit");
+    end else begin
+      flip(way, 0, address, 8 * lane + upset_random.range(0, 7));
+      u_cases.count("SRAM upsets, data bit");
+    end
+  endfunction
+
+  task automatic upsets();
+    while (slice_running) begin
+      @(negedge clk);
+      if (|u_lp.u_tag.lookup_hit && upset_random.range(0, 999) < upset_permille)
+        upset(u_cases.way_of(u_lp.u_tag.lookup_hit), {u_lp.a_address[11:6], 3'(upset_random.range(0, 7))},
+              upset_random.range(0, 7), upset_random.chance(25));
+    end
+  endtask
+
   task automatic random_slice(longint length);
     longint stop;
     int errors;
@@ -518,12 +568,14 @@ module lockstep_tb;
       u_axi.set_line_error(targets[random.range(0, targets.size() - 1)], random.range(1, 2),
                            8'h1 << random.range(0, 7), random.chance(50) ? RESP_SLVERR : RESP_DECERR);
     place_percent = random.range(1, 5);
+    upset_permille = upset_random.range(4, 12);
 
     stop = cycle + length;
     slice_running = 1;
     fork
       apb_traffic();
       placements();
+      upsets();
       begin
         while (cycle < stop)
           @(posedge clk);
@@ -658,6 +710,35 @@ module lockstep_tb;
     reg_write(REG_LOCK, 32'h0);
   endtask
 
+  // One data bit of each byte lane upset in group 4 of an even line of the straight region,
+  // as stage A hits group 0 of the line, so the sequential run reads it right after
+  task automatic lane_upsets();
+    warm_straight();
+    fork
+      begin
+        jump(STRAIGHT);
+        wait_pc(PARK, 2);
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [31:6] line;
+        int waited;
+        line = STRAIGHT[31:6] + 26'(2 * lane);
+        waited = 0;
+        do begin
+          @(negedge clk);
+          waited++;
+        end while (!(|u_lp.u_tag.lookup_hit && u_lp.a_address[31:3] == {line, 3'd0}) && waited < 2000);
+        if (waited >= 2000) begin
+          $display("lockstep: no hit in group 0 of line %08h at cycle %0d", {line, 6'h0}, cycle);
+          timeouts++;
+          break;
+        end
+        upset(u_cases.way_of(u_lp.u_tag.lookup_hit), {line[11:6], 3'd4}, lane, 0);
+      end
+    join
+    wait_axi_idle();
+  endtask
+
   task automatic directed_block();
     quiet();
     warm_straight();
@@ -690,6 +771,9 @@ module lockstep_tb;
     // A refill that replaces the memo's line in its way
     for (int variant = 0; variant < 8; variant++)
       victim_fill_case(variant % 4, variant < 4, variant % 3);
+
+    // Each byte lane with an upset data bit
+    lane_upsets();
   endtask
 
   // Results
