@@ -48,6 +48,8 @@ module lockstep_cases (
     declare("parity error predecode");
     declare("parity error tag");
     declare("parity error BTIC");
+    declare("scan_en pulses");
+    declare("scan_en pulses with memo valid");
     declare("SRAM upsets, data bit");
     declare("SRAM upsets, byte parity bit");
     foreach (lane_names[lane]) begin
@@ -182,7 +184,7 @@ module lockstep_cases (
     lock_before = lockstep_tb.u_lp.way_lock;
   end
 
-  // Sweep delays and SRAM upsets are counted by the bench
+  // Sweep delays, SRAM upsets and scan_en pulses are counted by the bench
   function automatic void count(string name);
     counts[name]++;
   endfunction

@@ -45,6 +45,10 @@ module lockstep_core
   int  ready_hold = 0;
   int  fetch_hold = 0;
 
+  // While set, fetch_req stays low and redirects wait, so that no read starts and no
+  // redirect clears the memo around a scan_en pulse
+  bit  scan_hold = 0;
+
   // Statistics
   longint retired = 0;
   longint redirects = 0;
@@ -263,7 +267,7 @@ module lockstep_core
       // Redirect and training ports
       if (redir_valid && !taken_now) begin
         redir_valid <= 1'b1;
-      end else if (request_valid && request_delay == 0) begin
+      end else if (request_valid && request_delay == 0 && !scan_hold) begin
         request_valid = 0;
         redir_valid <= 1'b1;
         redir_addr <= request_address[31:1];
@@ -274,7 +278,7 @@ module lockstep_core
         if (request_train)
           trainings++;
       end else begin
-        if (request_valid)
+        if (request_valid && request_delay > 0)
           request_delay--;
         redir_valid <= 1'b0;
         if (training.size() > 0 && fetch_ready) begin
@@ -304,7 +308,9 @@ module lockstep_core
         instr_ready <= random.chance(ready_percent);
       end
 
-      if (fetch_hold > 0) begin
+      if (scan_hold) begin
+        fetch_req <= 1'b0;
+      end else if (fetch_hold > 0) begin
         fetch_hold--;
         fetch_req <= 1'b0;
       end else if (drop > 0) begin

@@ -174,6 +174,7 @@ module lockstep_tb;
   memory_image  image;
   random_source random;
   random_source upset_random;
+  random_source scan_random;
   program_generator generator;
 
   always @(posedge clk)
@@ -188,6 +189,7 @@ module lockstep_tb;
     trace = $test$plusargs("trace");
     random = new(seed * 5 + 11);
     upset_random = new(seed * 13 + 3);
+    scan_random = new(seed * 17 + 5);
     image = new();
     generator = new(image, random);
     u_axi.image = image;
@@ -220,13 +222,13 @@ module lockstep_tb;
   string history [$];
 
   function automatic string state_line();
-    return $sformatf("cycle %0d: redirect %b restart %b read %b addr %03h way_read %b tag_read %b | A valid %b btic %b addr %08h hit %b memo %b/%b | memo valid %b way %0d line %08h next %b | write %b way %0d set %0d | inval %b cache_en %b | S valid %b parity %b",
+    return $sformatf("cycle %0d: redirect %b restart %b read %b addr %03h way_read %b tag_read %b | A valid %b btic %b addr %08h hit %b memo %b/%b | memo valid %b way %0d line %08h next %b | write %b way %0d set %0d | inval %b cache_en %b | S valid %b parity %b | scan_en %b",
                      cycle, u_lp.redirect, u_lp.align_restart, u_lp.read_enable, {u_lp.read_address, 3'b000},
                      u_lp.way_read, u_lp.tag_read, u_lp.a_valid, u_lp.a_btic, {u_lp.a_address, 1'b0},
                      u_lp.u_tag.lookup_hit, u_lp.a_memo, u_lp.a_memo_way, u_lp.u_fetch_addr.memo_valid,
                      u_lp.u_fetch_addr.memo_way, {u_lp.u_fetch_addr.memo_line, 6'h0}, u_lp.u_fetch_addr.memo_next,
                      u_lp.array_write, u_lp.array_way, u_lp.array_address[8:3], u_lp.invalidate, u_lp.cache_enable,
-                     u_lp.u_fetch_addr.s_valid, u_lp.parity_error);
+                     u_lp.u_fetch_addr.s_valid, u_lp.parity_error, scan_en);
   endfunction
 
   bit failed = 0;
@@ -521,6 +523,107 @@ module lockstep_tb;
     end
   endtask
 
+  // scan_en pulses
+  // scan_en disables every SRAM, so a read or a refill write during a pulse is lost, and
+  // opens every clock gate, which gives every BTIC entry the allocation register's tag and
+  // slot. A pulse therefore waits until fetch_req has been low for a cycle, stages A and S,
+  // align and the refill are empty in both copies and the BTIC has no valid entry.
+  // fetch_req and redirects stay held until the pulse has ended.
+  `define LOCKSTEP_SRAM_ENABLES(copy) \
+    {copy.g_way[3].u_data_sram.enable, copy.g_way[2].u_data_sram.enable, \
+     copy.g_way[1].u_data_sram.enable, copy.g_way[0].u_data_sram.enable, \
+     copy.g_way[3].u_predecode_sram.enable, copy.g_way[2].u_predecode_sram.enable, \
+     copy.g_way[1].u_predecode_sram.enable, copy.g_way[0].u_predecode_sram.enable, \
+     copy.g_tag[1].u_tag_sram.enable, copy.g_tag[0].u_tag_sram.enable, \
+     copy.u_btic.u_instruction_sram.enable, copy.u_btic.u_target_sram.enable}
+
+  logic [11:0] step_sram_enable;
+  logic [11:0] lp_sram_enable;
+  logic        fetch_req_before = 1'b0;
+  int          scan_gap_max = 0;
+  string       scan_fault = "";
+
+  assign step_sram_enable = `LOCKSTEP_SRAM_ENABLES(u_step);
+  assign lp_sram_enable = `LOCKSTEP_SRAM_ENABLES(u_lp);
+
+  function automatic bit btic_empty();
+    foreach (u_lp.u_btic.entry_valid[e])
+      if (u_lp.u_btic.entry_valid[e] !== 1'b0 || u_step.u_btic.entry_valid[e] !== 1'b0)
+        return 0;
+    return 1;
+  endfunction
+
+  // What keeps a pulse back, or an empty string
+  function automatic string scan_blocker();
+    if (fetch_req || fetch_req_before)
+      return "fetch_req high";
+    if (|step_sram_enable || |lp_sram_enable)
+      return $sformatf("SRAMs enabled (stepping %03h, low-power %03h)", step_sram_enable, lp_sram_enable);
+    if (u_step.a_valid || u_lp.a_valid)
+      return "a group in stage A";
+    if (u_step.u_fetch_addr.s_valid || u_lp.u_fetch_addr.s_valid)
+      return "a group in stage S";
+    if (u_step.u_align.first_valid || u_step.u_align.second_valid || u_lp.u_align.first_valid || u_lp.u_align.second_valid)
+      return "a group in align";
+    if (u_step.u_refill.state != 2'd0 || u_step.u_refill.write_active ||
+        u_lp.u_refill.state != 2'd0 || u_lp.u_refill.write_active)
+      return "the refill busy";
+    if (!btic_empty())
+      return "a valid BTIC entry";
+    return "";
+  endfunction
+
+  // Sampled at the rising edge, so these are the values of the cycle that ends
+  always @(posedge clk) begin
+    fetch_req_before <= fetch_req;
+    if (scan_en && scan_fault == "" && !failed) begin
+      scan_fault = scan_blocker();
+      if (scan_fault != "") begin
+        $display("lockstep: scan_en high at cycle %0d (%t) with %s", cycle, $time, scan_fault);
+        finish_run();
+      end
+    end
+  end
+
+  task automatic scan_pulses();
+    while (slice_running) begin
+      bit want_memo;
+      int gap;
+      int waited;
+      gap = scan_random.range(0, scan_gap_max);
+      while (gap-- > 0 && slice_running)
+        @(posedge clk);
+
+      // A window with an empty BTIC, for most pulses also with a valid memo
+      want_memo = scan_random.chance(75);
+      do
+        @(negedge clk);
+      while (slice_running && !((u_lp.u_fetch_addr.memo_valid || !want_memo) && btic_empty()));
+      if (!slice_running)
+        break;
+
+      // Hold, drain, pulse
+      u_core.scan_hold = 1;
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+      end while (scan_blocker() != "" && waited < 200);
+      if (scan_blocker() == "") begin
+        u_cases.count("scan_en pulses");
+        if (u_lp.u_fetch_addr.memo_valid)
+          u_cases.count("scan_en pulses with memo valid");
+        if (trace)
+          $display("cycle %0d: scan_en pulse, memo valid %b", cycle, u_lp.u_fetch_addr.memo_valid);
+        scan_en = 1'b1;
+        repeat (scan_random.range(1, 4))
+          @(negedge clk);
+        scan_en = 1'b0;
+      end
+      u_core.scan_hold = 0;
+    end
+  endtask
+
   task automatic random_slice(longint length);
     longint stop;
     int errors;
@@ -569,6 +672,7 @@ module lockstep_tb;
                            8'h1 << random.range(0, 7), random.chance(50) ? RESP_SLVERR : RESP_DECERR);
     place_percent = random.range(1, 5);
     upset_permille = upset_random.range(4, 12);
+    scan_gap_max = scan_random.range(500, 4000);
 
     stop = cycle + length;
     slice_running = 1;
@@ -576,6 +680,7 @@ module lockstep_tb;
       apb_traffic();
       placements();
       upsets();
+      scan_pulses();
       begin
         while (cycle < stop)
           @(posedge clk);
@@ -786,6 +891,10 @@ module lockstep_tb;
     sram_table();
     if (failed) begin
       $display("LOCKSTEP FAIL: port mismatch");
+      $fatal(1);
+    end
+    if (scan_fault != "") begin
+      $display("LOCKSTEP FAIL: scan_en pulse with %s", scan_fault);
       $fatal(1);
     end
     if (missing != 0 || timeouts != 0) begin
