@@ -110,7 +110,7 @@ index ca1c8c7..c7bc373 100644
        .predecode_in (predecode_read),
        .data         (way_data[w]),
 diff --git a/rtl/icache_fetch_addr.sv b/rtl/icache_fetch_addr.sv
-index 44629b4..ecc3734 100644
+index 44629b4..62f509d 100644
 --- a/rtl/icache_fetch_addr.sv
 +++ b/rtl/icache_fetch_addr.sv
 @@ -4,10 +4,12 @@
@@ -169,7 +169,7 @@ index 44629b4..ecc3734 100644
    assign read_address = issue_address[11:3];
    assign btic_read_allowed = fetch_req & ~redirect & ~halted;
  
-@@ -172,6 +188,90 @@ module icache_fetch_addr (
+@@ -172,6 +188,95 @@ module icache_fetch_addr (
  
    assign fall_through = (btic_hit_slot == 2'd3) ? {next_address[31:3], 2'b00} : {a_address[31:3], btic_hit_slot + 2'd1};
  
@@ -180,13 +180,13 @@ index 44629b4..ecc3734 100644
 +  logic [1:0]  memo_way;
 +  logic [31:6] memo_line;
 +  logic        memo_next;
-+  logic [3:0]  memo_open;
++  logic [3:0]  memo_shut;
 +  logic        memo_read;
 +
 +  assign memo_read = memo_next & ~redirect & ~align_restart;
 +
 +  for (genvar w = 0; w < 4; w++) begin : g_way_read
-+    assign way_read[w] = fetch_req & (redirect | align_restart | (read_next & memo_open[w]));
++    assign way_read[w] = fetch_req & (redirect | align_restart | (read_next & ~memo_shut[w]));
 +  end
 +
 +  assign tag_read = fetch_req & (redirect | align_restart | (read_next & ~memo_next));
@@ -200,6 +200,7 @@ index 44629b4..ecc3734 100644
 +  logic [1:0]  memo_way_new;
 +  logic [31:6] memo_line_new;
 +  logic        memo_next_new;
++  logic        line_match;
 +  logic [1:0]  lookup_way;
 +
 +  always_comb begin
@@ -221,7 +222,11 @@ index 44629b4..ecc3734 100644
 +  assign memo_valid_new = (memo_set | memo_valid) & ~memo_clear;
 +  assign memo_way_new = memo_set ? lookup_way : memo_way;
 +  assign memo_line_new = memo_set ? a_address[31:6] : memo_line;
-+  assign memo_next_new = memo_valid_new & ~line_crossing & (next_address[31:6] == memo_line_new);
++
++  // Both line compares run beside the tag compare, which only picks one, because the hit
++  // arrives late behind the tag SRAMs
++  assign line_match = memo_set ? (next_address[31:6] == a_address[31:6]) : (next_address[31:6] == memo_line);
++  assign memo_next_new = memo_valid_new & ~line_crossing & line_match;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -229,14 +234,14 @@ index 44629b4..ecc3734 100644
 +      memo_way <= 2'd0;
 +      memo_line <= '0;
 +      memo_next <= 1'b0;
-+      memo_open <= 4'hF;
++      memo_shut <= 4'd0;
 +    end else begin
 +      memo_valid <= memo_valid_new;
 +      memo_way <= memo_way_new;
 +      memo_line <= memo_line_new;
 +      memo_next <= memo_next_new;
 +      for (int w = 0; w < 4; w++) begin
-+        memo_open[w] <= ~memo_next_new | (memo_way_new == 2'(w));
++        memo_shut[w] <= memo_next_new & (memo_way_new != 2'(w));
 +      end
 +    end
 +  end
