@@ -5,8 +5,10 @@ PNR := laypnr
 SIM := poppy sim
 EQUIV := eqcheck
 
-# The layout tool's own commands of the metal-only ECO, sourced by flow/eco_metal.tcl
+# The layout tool's own commands of the metal-only ECO, sourced by flow/eco_metal.tcl, and
+# its command that loads extraction rules for the wire estimates, sourced by flow/wires.tcl
 ECO_ROUTE_HOOK := tools/eco_route.tcl
+WIRE_RULES_HOOK := tools/wire_rules.tcl
 
 # Gate-level run of the testbench for the power reports of flow/reports.mk:
 # $(call WORKLOAD_SIMULATOR,DUMP,ARGUMENTS) runs the sources and plusargs of the argument
