@@ -4,6 +4,7 @@ set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $reports
 set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] wires.tcl]
 
 # Libraries at both corners
 define_corners slow fast
@@ -15,7 +16,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 
 read_db $results/2_place.odb
-set_extraction_rules_file $::env(RCX_RULES)
+wire_rules slow
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 
 # scan_en and test_mode stay timed in the flow, so that shift paths get hold repair
@@ -52,7 +53,9 @@ repair_design
 # covers the SRAM data, address and enable pins, whose hold reads short once the clock
 # nets are routed.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_CTS)
+wire_estimate fast placement
 repair_timing -hold -hold_margin 0.1
+wire_estimate slow placement
 detailed_placement
 check_placement -verbose
 
@@ -99,14 +102,19 @@ puts $handle "scan_en tree: $tree_cells buffers, $sinks loads, largest fanout $l
 close $handle
 report_worst_slack -max -digits 3 >> $summary
 report_tns -max -digits 3 >> $summary
+wire_estimate fast placement
 report_worst_slack -min -digits 3 >> $summary
 report_tns -min -digits 3 >> $summary
+wire_estimate slow placement
 report_clock_skew -digits 3 >> $summary
 foreach corner {slow fast} {
+  wire_estimate $corner placement
   report_checks -path_delay max -scenes $corner -format slack_only >> $summary
   report_checks -path_delay min -scenes $corner -format slack_only >> $summary
 }
+wire_estimate slow placement
 report_checks -path_delay max -scenes slow -format end -group_path_count 5 >> $summary
-report_checks -path_delay min -scenes fast -format end -group_path_count 5 >> $summary
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} > $reports/3_cts_setup.rpt
+wire_estimate fast placement
+report_checks -path_delay min -scenes fast -format end -group_path_count 5 >> $summary
 report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} > $reports/3_cts_hold.rpt

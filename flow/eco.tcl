@@ -19,7 +19,8 @@ foreach lib $::env(FAST_LIBS) {
 }
 
 read_db $::env(ECO_FROM)
-set_extraction_rules_file $::env(RCX_RULES)
+source [file join [file dirname [info script]] wires.tcl]
+wire_rules slow
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 
 # Parasitics

@@ -6,9 +6,10 @@ PYTHON_EXE ?= python3
 ROUTE_THREADS ?= 8
 
 # Both corners: the cells' views of the platform set, the SRAMs' of the kit
-FINISH_ENV := $(LAYOUT_ENV) \
+FINISH_SETTINGS := \
 	FAST_LIBS="$(LAYOUT_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(LAYOUT_SRAMS),$(LAYOUT_SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)" \
 	ROUTE_THREADS=$(ROUTE_THREADS)
+FINISH_ENV := $(LAYOUT_ENV) $(FINISH_SETTINGS)
 
 CHECK_TOOL := openroad -exit -no_splash -threads $(THREADS)
 SDC_FILES := constraints/func.sdc constraints/common.sdc
@@ -22,8 +23,8 @@ gds: $(BUILD)/6_final.gds
 
 # Input digests, as for the stages before them. The DEF of the stage before stands for
 # its database, whose bytes differ from run to run.
-CTS_INPUTS := $(BUILD)/2_place.def flow/cts.tcl $(SDC_FILES)
-ROUTE_INPUTS := $(BUILD)/3_cts.def flow/route.tcl flow/routing_capacity.tcl $(SDC_FILES)
+CTS_INPUTS := $(BUILD)/2_place.def flow/cts.tcl flow/wires.tcl $(WIRE_RULES_HOOK) $(SDC_FILES)
+ROUTE_INPUTS := $(BUILD)/3_cts.def flow/route.tcl flow/routing_capacity.tcl flow/wires.tcl $(WIRE_RULES_HOOK) $(SDC_FILES)
 FINAL_INPUTS := $(BUILD)/5_fill.def flow/finish.tcl
 GDS_INPUTS := $(BUILD)/6_final.def flow/gds.py
 FINAL_PICTURE_INPUTS := $(BUILD)/6_final.def flow/picture.tcl
@@ -108,7 +109,7 @@ ECO_FIRST_SPEF := $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_
 eco: $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef
 
 # The digests stay outside the ECO folder, which every new set of rounds empties
-ECO_INPUTS := $(BUILD)/6_final.def flow/eco.tcl $(SDC_FILES)
+ECO_INPUTS := $(BUILD)/6_final.def flow/eco.tcl flow/wires.tcl $(WIRE_RULES_HOOK) $(SDC_FILES)
 ECO_SETTINGS := $(FINISH_ENV) ECO_PERIOD=$(ECO_PERIOD) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(ECO_FIRST_SPEF)
 ECO_FINAL_INPUTS := $(ECO)/5_fill.odb flow/finish.tcl

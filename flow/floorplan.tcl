@@ -18,7 +18,8 @@ link_design icache
 
 set ::test_inputs_free 1
 read_sdc $::env(SDC_FUNC)
-set_extraction_rules_file $::env(RCX_RULES)
+source [file join [file dirname [info script]] wires.tcl]
+wire_rules slow
 
 # Outline
 # The block has no core ring: its supply pins are the TopMetal1 straps, which the top

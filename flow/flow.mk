@@ -23,6 +23,7 @@ LAYOUT_ENV := \
 	SRAM_LEFS="$(foreach sram,$(LAYOUT_SRAMS),$(LAYOUT_SRAM_VIEWS)/lef/$(sram).lef)" \
 	SLOW_LIBS="$(LAYOUT_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(LAYOUT_SRAMS),$(LAYOUT_SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)" \
 	RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	WIRE_RULES_HOOK=$(WIRE_RULES_HOOK) \
 	NETLIST=$(LAYOUT_NETLIST) \
 	SDC_FUNC=$(LAYOUT_SDC) \
 	RESULTS=$(BUILD) \
@@ -35,11 +36,11 @@ LAYOUT_ENV := \
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) constraints/func.sdc constraints/common.sdc \
-	flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+	flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/wires.tcl $(WIRE_RULES_HOOK)
 GLOBAL_PLACE_INPUTS := $(BUILD)/1_floorplan.def constraints/func.sdc constraints/common.sdc \
-	flow/global_place.tcl flow/scan.tcl flow/routing_capacity.tcl
+	flow/global_place.tcl flow/scan.tcl flow/routing_capacity.tcl flow/wires.tcl $(WIRE_RULES_HOOK)
 PLACE_INPUTS := $(BUILD)/2_1_gpl.def constraints/func.sdc constraints/common.sdc flow/place.tcl \
-	flow/routing_capacity.tcl
+	flow/routing_capacity.tcl flow/wires.tcl $(WIRE_RULES_HOOK)
 
 .PHONY: floorplan place pictures ci-flow FORCE
 
@@ -114,20 +115,29 @@ $(BUILD)/2_place_layout.png: $(BUILD)/2_place.def flow/picture.tcl
 # on the slow corner, for the derivation in the specification's timing budget. It reads
 # the sign-off run of the base revision (make signoff) and the layout beside it.
 MARGIN_STUDY := build/margin-study
+MARGIN_THREADS := 2
 SIGNOFF_SLACK := build/signoff/$(DESIGN)-base/timing/func/slow_1p08V_125C/sta.tsv
 MARGIN_STAGES := 2_place:0:placement 3_cts:1:placement 4_1_groute:1:global_route 6_final:1:$(BUILD)/6_final.spef
 
-.PHONY: margin-study
-margin-study:
-	@mkdir -p $(MARGIN_STUDY)
-	@for stage in $(MARGIN_STAGES); do \
+# The sessions of one study run side by side: $(1) the results folder, $(2) the layout
+# folder, $(3) the stages as database:tree:parasitics and $(4) sign-off's table
+define margin_study
+	@mkdir -p $(1)
+	@for stage in $(3); do \
 		name=$${stage%%:*}; rest=$${stage#*:}; tree=$${rest%%:*}; parasitics=$${rest#*:}; \
+		out=$(1)/$$(echo $$name | tr / _); \
 		echo "margin study: $$name"; \
-		$(LAYOUT_ENV) THREADS=2 PAIRS_ODB=$(BUILD)/$$name.odb PAIRS_TREE=$$tree \
-			PAIRS_PARASITICS=$$parasitics PAIRS_OUT=$(MARGIN_STUDY)/$$name.tsv \
-			$(PNR) -exit flow/slack_pairs.tcl > $(MARGIN_STUDY)/$$name.log 2>&1 & \
+		$(LAYOUT_ENV) THREADS=$(MARGIN_THREADS) PAIRS_ODB=$(2)/$$name.odb PAIRS_TREE=$$tree \
+			PAIRS_PARASITICS=$$parasitics PAIRS_OUT=$$out.tsv \
+			$(PNR) -exit flow/slack_pairs.tcl > $$out.log 2>&1 & \
 		jobs="$$jobs $$!"; \
 	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
-	[ $$status -eq 0 ] || { echo "margin study: a stage failed, see $(MARGIN_STUDY)"; exit 1; }
-	python3 scripts/margin_study.py --near 20 $(SIGNOFF_SLACK) $(MARGIN_STUDY)/*.tsv | tee $(MARGIN_STUDY)/margins.txt
+	[ $$status -eq 0 ] || { echo "margin study: a stage failed, see $(1)"; exit 1; }
+	@python3 scripts/margin_study.py --near 20 $(4) $(1)/*.tsv > $(1)/margins.txt; \
+		status=$$?; cat $(1)/margins.txt; exit $$status
+endef
+
+.PHONY: margin-study
+margin-study:
+	$(call margin_study,$(MARGIN_STUDY),$(BUILD),$(MARGIN_STAGES),$(SIGNOFF_SLACK))

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
+source [file join $flow_dir wires.tcl]
 
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
@@ -12,7 +13,7 @@ read_db $results/1_floorplan.odb
 # scan_en and test_mode are timed rather than held, so the shift paths are repaired too.
 set ::test_inputs_free 1
 read_sdc $::env(SDC_FUNC)
-set_extraction_rules_file $::env(RCX_RULES)
+wire_rules slow
 
 # Plain flops never come back, and clock gates come only from the RTL's wrapper.
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}

@@ -29,3 +29,242 @@ $(LP_RTL_FILES): $(LP_SOURCE)/applied ;
 lp-bench-equal: $(LP_SOURCE)/applied $(FIX_SOURCE)/applied
 	diff -r $(FIX_SOURCE)/tb $(LP_SOURCE)/tb
 	@echo "lp-bench-equal: the testbench of both steppings is the same"
+
+# Layout
+# The whole flow runs again from the stepping's netlist, with the stage scripts of
+# release 1.0, into the stepping's folder. The floorplan script places the SRAMs and pins
+# from the netlist's names, so the outline, SRAM places, pins and grid come out as in
+# release 1.0 (make check-lp-layout compares them). The stages repair against 115 MHz
+# and read wire capacitance as sign-off does, 12% over the nominal extraction at the slow
+# corner and 12% under at the fast one.
+LP_PERIOD := 8.696
+LP_NETLIST := $(LP)/synth/$(DESIGN).v
+LP_MARGINS := SETUP_MARGIN_PLACE=0.05 SETUP_MARGIN_CTS=0.05 SETUP_MARGIN_ROUTE=0.05
+LP_LAYOUT_ENV := $(filter-out NETLIST=% RESULTS=% REPORTS=% SETUP_MARGIN_%,$(LAYOUT_ENV)) \
+	NETLIST=$(LP_NETLIST) RESULTS=$(LP) REPORTS=$(LP)/reports $(LP_MARGINS) \
+	CLK_PERIOD=$(LP_PERIOD) CAP_SCALE_SLOW=1.12 CAP_SCALE_FAST=0.88
+LP_FINISH_ENV := $(LP_LAYOUT_ENV) $(FINISH_SETTINGS)
+LP_SPARE := $(LP)/spare
+LP_SIGNOFF_SPEF := $(LP)/signoff-spef
+
+# Everything under the stepping's folder is built with its settings, logs and reports
+$(LP)/%: LAYOUT_ENV = $(LP_LAYOUT_ENV)
+$(LP)/%: FINISH_ENV = $(LP_FINISH_ENV)
+$(LP)/%: VIEW_SETTINGS = $(filter-out THREADS=% ROUTE_THREADS=%,$(LP_FINISH_ENV))
+$(LP)/%: LAYOUT_LOGS = $(LP)/logs
+$(LP)/%: LAYOUT_REPORTS = $(LP)/reports
+
+.PHONY: lp-layout lp lp-pictures lp-margin-study check-lp-layout check-lp-floorplan-bad
+
+lp-layout: $(LP)/6_final.gds $(LP)/6_final.v $(LP)/6_final.spef
+lp: $(LP_SPARE)/6_final.gds $(LP_SPARE)/6_final.v $(LP_SPARE)/6_final.spef
+lp-pictures: $(LP)/2_place_layout.png $(LP)/6_final_layout.png
+
+# Stage inputs are those of release 1.0 with the stepping's netlist and databases
+LP_FLOORPLAN_INPUTS := $(LP_NETLIST) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS))
+LP_GLOBAL_PLACE_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(GLOBAL_PLACE_INPUTS))
+LP_PLACE_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(PLACE_INPUTS))
+LP_CTS_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(CTS_INPUTS))
+LP_ROUTE_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(ROUTE_INPUTS))
+LP_FINAL_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(FINAL_INPUTS))
+LP_GDS_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(GDS_INPUTS))
+
+$(LP)/1_floorplan.digest: $(LP_FLOORPLAN_INPUTS) FORCE
+	$(call input_digest,$(LP_FLOORPLAN_INPUTS))
+
+$(LP)/2_1_gpl.digest: $(LP_GLOBAL_PLACE_INPUTS) FORCE
+	$(call input_digest,$(LP_GLOBAL_PLACE_INPUTS))
+
+$(LP)/2_place.digest: $(LP_PLACE_INPUTS) FORCE
+	$(call input_digest,$(LP_PLACE_INPUTS))
+
+$(LP)/3_cts.digest: $(LP_CTS_INPUTS) FORCE
+	$(call input_digest,$(LP_CTS_INPUTS),$(FINISH_ENV))
+
+$(LP)/5_fill.digest: $(LP_ROUTE_INPUTS) FORCE
+	$(call input_digest,$(LP_ROUTE_INPUTS),$(FINISH_ENV))
+
+$(LP)/6_final.digest: $(LP_FINAL_INPUTS) FORCE
+	$(call input_digest,$(LP_FINAL_INPUTS),$(FINISH_ENV))
+
+$(LP)/6_final_gds.digest: $(LP_GDS_INPUTS) FORCE
+	$(call input_digest,$(LP_GDS_INPUTS),$(FINISH_ENV))
+
+# Floorplan, global placement with the scan chains, placement
+$(LP)/1_floorplan.odb: $(LP)/1_floorplan.digest
+	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+
+$(LP)/2_1_gpl.odb: $(LP)/2_1_gpl.digest
+	$(call layout_stage,flow/global_place.tcl,2_1_gpl)
+
+$(LP)/2_place.odb: $(LP)/2_place.digest
+	$(call layout_stage,flow/place.tcl,2_place)
+	@cat $(LP)/reports/2_place_utilization.rpt
+	@head -2 $(LP)/reports/2_place_slack_115.rpt
+	@head -2 $(LP)/reports/2_place_slack_115_global_route.rpt
+
+$(LP)/1_floorplan.def: $(LP)/1_floorplan.odb ;
+$(LP)/2_1_gpl.def $(LP)/scan_chains.txt: $(LP)/2_1_gpl.odb ;
+$(LP)/2_place.def: $(LP)/2_place.odb ;
+
+# Clock trees, route and fill, final database and GDS
+$(LP)/3_cts.odb: $(LP)/3_cts.digest
+	rm -f $@ $(@:.odb=.def)
+	$(call finish_stage,flow/cts.tcl,3_cts)
+	@head -12 $(LP)/reports/3_cts.rpt
+
+$(LP)/5_fill.odb: $(LP)/5_fill.digest
+	rm -f $@ $(LP)/4_1_groute.odb $(LP)/4_route.odb
+	$(call finish_stage,flow/route.tcl,4_route)
+	@cat $(LP)/reports/4_route.rpt
+	@grep -E '^(clk period|worst slack)' $(LP)/reports/5_fill_slack.rpt
+
+$(LP)/6_final.odb: $(LP)/6_final.digest
+	rm -f $@
+	$(call finish_stage,flow/finish.tcl,6_final)
+
+$(LP)/3_cts.def: $(LP)/3_cts.odb ;
+$(LP)/4_route.odb $(LP)/4_1_groute.odb $(LP)/5_fill.def: $(LP)/5_fill.odb ;
+$(LP)/6_final.def $(LP)/6_final.v $(LP)/6_final.spef: $(LP)/6_final.odb ;
+
+$(LP)/6_final.gds: $(LP)/6_final_gds.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(LP)/6_final.def $@
+
+# Pictures of the placement, with its wiring demand, and of the routed block
+$(LP)/2_place_layout.png: $(LP)/2_place.def flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(LP)/2_place PICTURE_DEMAND=1 \
+		$(PICTURE_TOOL) flow/picture.tcl > $(LP)/logs/2_place_picture.log 2>&1
+	test -s $@ && test -s $(LP)/2_place_rudy.png
+
+$(LP)/6_final_layout.png: $(LP)/6_final.def flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(LP)/6_final PICTURE_DEMAND=0 \
+		$(PICTURE_TOOL) flow/picture.tcl > $(LP)/logs/6_final_picture.log 2>&1
+	test -s $@
+
+# Spare stage at 115 MHz
+# The spare revision's rule on the routed stepping: cell slack from sign-off's
+# parasitics of the routed database, then the plan, the spare cells and the final
+# database. Its configuration judges the layout with spares, so a copy in the folder
+# points files.def and files.gds at the routed database for the extraction.
+LP_SIGNOFF_CONFIG := $(LP_SIGNOFF_SPEF)/icache-lp.toml
+LP_SIGNOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+LP_SIGNOFF_SPEF_FILES := $(addprefix $(LP_SIGNOFF_SPEF)/,$(addsuffix .spef,$(LP_SIGNOFF_CORNERS)))
+
+$(LP_SIGNOFF_CONFIG): signoff/icache-lp.toml signoff/revision-lp.toml
+	mkdir -p $(@D)
+	sed 's|signoff/revision-lp.toml|$(@D)/revision-lp.toml|' signoff/icache-lp.toml > $@
+	sed 's|$$layout/lp/spare/|$$layout/lp/|' signoff/revision-lp.toml > $(@D)/revision-lp.toml
+	grep -q '^def = "$$layout/lp/6_final.def"' $(@D)/revision-lp.toml || { rm -f $@; echo "$@: files.def is not the routed database"; exit 1; }
+	grep -qF '$(@D)/revision-lp.toml' $@ || { rm -f $@; echo "$@: the revision settings are not the copy"; exit 1; }
+
+$(LP_SIGNOFF_SPEF_FILES) &: $(LP)/6_final.def $(LP)/6_final.gds $(LP_SIGNOFF_CONFIG)
+	rm -rf $(LP_SIGNOFF_SPEF)/run
+	signoff run $(LP_SIGNOFF_CONFIG) --only parasitics --out $(LP_SIGNOFF_SPEF)/run -j $(THREADS) \
+		> $(LP_SIGNOFF_SPEF)/run.log 2>&1 || { tail -20 $(LP_SIGNOFF_SPEF)/run.log; exit 1; }
+	mv $(addprefix $(LP_SIGNOFF_SPEF)/run/parasitics/,$(addsuffix .spef,$(LP_SIGNOFF_CORNERS))) $(LP_SIGNOFF_SPEF)/
+
+LP_SPARE_SLACK_SPEF := $(LP_SIGNOFF_SPEF)/slow_1p08V_125C.spef
+LP_SPARE_SLACK_INPUTS := $(LP)/6_final.def $(LP_SPARE_SLACK_SPEF) flow/spare_slack.tcl $(SDC_FILES)
+LP_SPARE_PLAN_INPUTS := $(LP)/6_final.def $(LP_SPARE)/slack.tsv flow/spare_plan.py
+LP_SPARE_STAGE_INPUTS := $(LP)/6_final.def $(LP_SPARE)/plan.tcl flow/spare.tcl
+LP_SPARE_FINAL_INPUTS := $(LP_SPARE)/5_fill.def flow/finish.tcl
+LP_SPARE_GDS_INPUTS := $(LP_SPARE)/6_final.def flow/gds.py
+
+$(LP_SPARE)/slack.digest: $(LP_SPARE_SLACK_INPUTS) FORCE
+	$(call input_digest,$(LP_SPARE_SLACK_INPUTS),$(FINISH_ENV) $(LP_PERIOD))
+
+$(LP_SPARE)/plan.digest: $(LP_SPARE_PLAN_INPUTS) FORCE
+	$(call input_digest,$(LP_SPARE_PLAN_INPUTS),$(FINISH_ENV))
+
+$(LP_SPARE)/stage.digest: $(LP_SPARE_STAGE_INPUTS) FORCE
+	$(call input_digest,$(LP_SPARE_STAGE_INPUTS),$(FINISH_ENV))
+
+$(LP_SPARE)/final.digest: $(LP_SPARE_FINAL_INPUTS) FORCE
+	$(call input_digest,$(LP_SPARE_FINAL_INPUTS),$(FINISH_ENV))
+
+$(LP_SPARE)/gds.digest: $(LP_SPARE_GDS_INPUTS) FORCE
+	$(call input_digest,$(LP_SPARE_GDS_INPUTS),$(FINISH_ENV))
+
+$(LP_SPARE)/slack.tsv: $(LP_SPARE)/slack.digest
+	$(call finish_stage,flow/spare_slack.tcl,spare_slack,SPARE_FROM=$(LP)/6_final.odb \
+		SPARE_SPEF=$(LP_SPARE_SLACK_SPEF) SPARE_PERIOD=$(LP_PERIOD) SPARE_SLACK=$@)
+
+$(LP_SPARE)/plan.tcl: $(LP_SPARE)/plan.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/spare_plan.py $(LP)/6_final.def $(LP_SPARE)/slack.tsv $@ $(LP_SPARE)/plan.rpt \
+		|| { rm -f $@; exit 1; }
+
+$(LP_SPARE)/5_fill.odb: $(LP_SPARE)/stage.digest
+	rm -f $@ $(LP_SPARE)/5_fill.def
+	$(call finish_stage,flow/spare.tcl,spare,SPARE_FROM=$(LP)/6_final.odb SPARE_PLAN=$(LP_SPARE)/plan.tcl SPARE_DIR=$(LP_SPARE))
+	@cat $(LP)/reports/spare.rpt
+
+$(LP_SPARE)/5_fill.def: $(LP_SPARE)/5_fill.odb ;
+
+$(LP_SPARE)/6_final.odb: $(LP_SPARE)/final.digest
+	rm -f $@
+	$(call finish_stage,flow/finish.tcl,spare_final,FINISH_FROM=$(LP_SPARE)/5_fill.odb FINAL=$(LP_SPARE)/6_final)
+
+$(LP_SPARE)/6_final.def $(LP_SPARE)/6_final.v $(LP_SPARE)/6_final.spef: $(LP_SPARE)/6_final.odb ;
+
+$(LP_SPARE)/6_final.gds: $(LP_SPARE)/gds.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(LP_SPARE)/6_final.def $@
+
+# Own checks of the stepping's layout
+# The floorplan check and the scan shift with the stepping's own chain table, clock skew
+# and port registers, nothing on TopMetal2, and the outline, rows, tracks, pins, supply
+# grid and SRAM places against release 1.0's final DEF.
+LP_CHECKS := $(LP)/checks
+LP_FLOORPLAN_REFERENCE := $(BUILD)/6_final.def
+
+lp_floorplan = awk '/^(DIEAREA|ROW|TRACKS|GCELLGRID) / { print; next } /^PINS /, /^END PINS/ { print; next } \
+	/^SPECIALNETS /, /^END SPECIALNETS/ { print; next } \
+	/^COMPONENTS /, /^END COMPONENTS/ { if ($$3 ~ /^RM_IHPSG13_/) print }' $(1)
+
+# The floorplan of DEF $(1) against release 1.0's, with the difference in $(2)/floorplan.diff
+lp_same_floorplan = mkdir -p $(2) && $(call lp_floorplan,$(LP_FLOORPLAN_REFERENCE)) > $(2)/floorplan_reference.txt && \
+	test $$(grep -c '^ROW ' $(2)/floorplan_reference.txt) -gt 0 && \
+	test $$(grep -c ' RM_IHPSG13_' $(2)/floorplan_reference.txt) -eq 12 && \
+	$(call lp_floorplan,$(1)) > $(2)/floorplan.txt && \
+	diff $(2)/floorplan_reference.txt $(2)/floorplan.txt > $(2)/floorplan.diff
+
+$(LP_CHECKS)/final.v: $(LP_SPARE)/6_final.def tools/def_netlist.tcl
+	$(netlist_from_def)
+
+check-lp-layout: SCAN_TABLE = $(LP)/scan_chains.txt
+check-lp-layout: $(LP_SPARE)/6_final.def $(LP_SPARE)/6_final.gds $(LP_CHECKS)/final.v $(LP)/scan_chains.txt \
+		$(LP_FLOORPLAN_REFERENCE) scripts/check_floorplan.py scripts/scan_shift.py scripts/check_clock_skew.tcl \
+		scripts/check_topmetal2.py tests/scan/scan_shift_tb.sv
+	@$(call lp_same_floorplan,$(LP_SPARE)/6_final.def,$(LP_CHECKS)) || \
+		{ head -20 $(LP_CHECKS)/floorplan.diff; echo "check-lp-layout: the floorplan is not release 1.0's"; exit 1; }
+	@echo "check-lp-layout: outline, rows, tracks, pins, supply grid and SRAM places as in release 1.0"
+	python3 scripts/check_floorplan.py $(LP_SPARE)/6_final.def
+	$(call scan_shift,$(LP_CHECKS)/final.v,$(LP_CHECKS)/scan)
+	$(LP_FINISH_ENV) DEF=$(LP_SPARE)/6_final.def $(CHECK_TOOL) scripts/check_clock_skew.tcl \
+		> $(LP)/reports/6_clock_skew.rpt 2>&1 || { tail -20 $(LP)/reports/6_clock_skew.rpt; exit 1; }
+	@grep -E '^(clk|pclk|FAIL|clock skew check)' $(LP)/reports/6_clock_skew.rpt
+	$(LP_FINISH_ENV) $(PYTHON_EXE) scripts/check_topmetal2.py $(LP_SPARE)/6_final.gds $(LP_SPARE)/6_final.def
+
+# The floorplan comparison on a bad DEF: the stepping's with one pin a track off, as
+# tests/cases/lp/ makes it. It passes only when the comparison fails on that pin.
+LP_FLOORPLAN_BAD := $(LP_CHECKS)/floorplan_bad
+
+check-lp-floorplan-bad: $(LP_SPARE)/6_final.def $(LP_FLOORPLAN_REFERENCE) tests/cases/lp/pin_moved.sed
+	mkdir -p $(LP_FLOORPLAN_BAD)
+	sed -f tests/cases/lp/pin_moved.sed $< > $(LP_FLOORPLAN_BAD)/6_final.def
+	! cmp -s $< $(LP_FLOORPLAN_BAD)/6_final.def
+	@if $(call lp_same_floorplan,$(LP_FLOORPLAN_BAD)/6_final.def,$(LP_FLOORPLAN_BAD)); then \
+		echo "check-lp-floorplan-bad: a pin off its track passed"; exit 1; fi
+	cat $(LP_FLOORPLAN_BAD)/floorplan.diff
+	grep -qx '> *+ FIXED ( 360 223020 ) N ;' $(LP_FLOORPLAN_BAD)/floorplan.diff
+	@echo "check-lp-floorplan-bad: failed as expected"
+
+# Margin study of the stepping: its stages, the routed database and the one with spares
+# against the sign-off run of the stepping, one thread a session
+LP_SIGNOFF_SLACK ?= build/signoff/$(DESIGN)-lp/timing/func/slow_1p08V_125C/sta.tsv
+LP_MARGIN_STAGES := 2_place:0:placement 3_cts:1:placement 4_1_groute:1:global_route \
+	6_final:1:$(LP)/6_final.spef spare/6_final:1:$(LP_SPARE)/6_final.spef
+
+lp-margin-study: LAYOUT_ENV = $(LP_LAYOUT_ENV)
+lp-margin-study: MARGIN_THREADS = 1
+lp-margin-study:
+	$(call margin_study,$(LP)/margin-study,$(LP),$(LP_MARGIN_STAGES),$(LP_SIGNOFF_SLACK))

@@ -1,10 +1,11 @@
 # Sign-off reports of each revision from its final layout: timing by mode, corner, path
-# group and port group, and the workload's power and static IR drop. The fix revision, the
-# 115 MHz stepping, is also reported at the 110 MHz period.
+# group and port group, and the workload's power and static IR drop. The 115 MHz
+# steppings (the fix revision and the low-power stepping) are also reported at the 110 MHz
+# period.
 # The Makefile includes this after flow/finish.mk, whose settings it uses.
 
 REPORT_THREADS ?= 4
-REPORT_REVISIONS := base eco fix fix-909
+REPORT_REVISIONS := base eco fix fix-909 lp lp-909
 REPORT_MODES := func shift
 REPORT_CORNERS := slow fast
 
@@ -17,6 +18,10 @@ REPORT_STEM_fix := $(FIX)/6_final
 REPORT_PERIOD_fix := $(ECO_PERIOD)
 REPORT_STEM_fix-909 := $(FIX)/6_final
 REPORT_PERIOD_fix-909 := 9.09
+REPORT_STEM_lp := $(LP_SPARE)/6_final
+REPORT_PERIOD_lp := $(LP_PERIOD)
+REPORT_STEM_lp-909 := $(LP_SPARE)/6_final
+REPORT_PERIOD_lp-909 := 9.09
 
 TYPICAL_LIBS := $(LAYOUT_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach sram,$(LAYOUT_SRAMS),$(LAYOUT_SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
@@ -43,6 +48,7 @@ reports: $(addprefix reports-,$(REPORT_REVISIONS))
 reports-base: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.spef $(VIEWS)/icache_slow.lib $(VIEWS)/icache_fast.lib $(REPORT_SCRIPTS)
 reports-eco: $(ECO)/6_final.odb $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO_VIEWS)/icache_slow.lib $(ECO_VIEWS)/icache_fast.lib $(REPORT_SCRIPTS)
 reports-fix reports-fix-909: $(FIX)/6_final.odb $(FIX)/6_final.v $(FIX)/6_final.spef $(FIX_VIEWS)/icache_slow.lib $(FIX_VIEWS)/icache_fast.lib $(REPORT_SCRIPTS)
+reports-lp reports-lp-909: $(LP_SPARE)/6_final.odb $(LP_SPARE)/6_final.v $(LP_SPARE)/6_final.spef $(LP_VIEWS)/icache_slow.lib $(LP_VIEWS)/icache_fast.lib $(REPORT_SCRIPTS)
 
 $(addprefix reports-,$(REPORT_REVISIONS)):
 	rm -rf $(REPORT_OUT) && mkdir -p $(REPORT_OUT)/logs

@@ -4,6 +4,7 @@ set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $reports
 set_thread_count $::env(THREADS)
+source [file join [file dirname [info script]] wires.tcl]
 
 # Libraries at both corners
 define_corners slow fast
@@ -15,16 +16,19 @@ foreach lib $::env(FAST_LIBS) {
 }
 
 read_db $results/3_cts.odb
-set_extraction_rules_file $::env(RCX_RULES)
+wire_rules slow
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_* sg13g2_dfrbpq_*}
 set ::test_inputs_free 1
 set ::clock_tree_built 1
 source $::env(SDC_FUNC)
 
-# Worst slack and total negative slack by corner, at 110 MHz and at the 115 MHz of the raise
-proc report_slack {stage} {
+# Worst slack and total negative slack by corner, at 110 MHz and at the 115 MHz of the
+# raise. Estimates of the kind given (placement or global_routing) are made again for
+# each corner where the stage scales the wires, and an extraction is left as read.
+proc report_slack {stage {kind extracted}} {
   set summary $::reports/${stage}_slack.rpt
   file delete $summary
+  set stage_period $::clk_period
   foreach period {9.09 8.696} {
     set ::clk_period $period
     source $::env(SDC_FUNC)
@@ -32,6 +36,7 @@ proc report_slack {stage} {
     puts $handle "clk period $period ns"
     close $handle
     foreach corner {slow fast} {
+      wire_estimate $corner $kind
       foreach side {max min} {
         set handle [open $summary a]
         puts $handle "\n[dict get {max setup min hold} $side] at the $corner corner"
@@ -40,12 +45,15 @@ proc report_slack {stage} {
         report_checks -path_delay $side -scenes $corner -format end -group_path_count 3 >> $summary
       }
     }
+    wire_estimate slow $kind
     report_worst_slack -max -digits 3 >> $summary
     report_tns -max -digits 3 >> $summary
+    wire_estimate fast $kind
     report_worst_slack -min -digits 3 >> $summary
     report_tns -min -digits 3 >> $summary
   }
-  set ::clk_period 9.09
+  wire_estimate slow $kind
+  set ::clk_period $stage_period
   source $::env(SDC_FUNC)
 }
 
@@ -75,14 +83,16 @@ take_congestion_markers
 global_route -congestion_report_file $reports/4_congestion.rpt -verbose
 set congested [take_congestion_markers]
 estimate_parasitics -global_routing
-report_slack 4_1_groute_before_repair
+report_slack 4_1_groute_before_repair global_routing
 
 # Repair on global routes
 # The routed clock nets move the SRAM clock pins against the flops, which costs hold on
 # the SRAM data and address pins. Hold keeps the margin of the tree stage.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_ROUTE)
+wire_estimate fast global_routing
 repair_timing -hold -hold_margin 0.1
+wire_estimate slow global_routing
 detailed_placement
 global_route -end_incremental
 take_congestion_markers
@@ -93,7 +103,7 @@ take_congestion_markers
 global_route -congestion_report_file $reports/4_congestion_repaired.rpt -verbose
 set congested_repaired [take_congestion_markers]
 estimate_parasitics -global_routing
-report_slack 4_1_groute
+report_slack 4_1_groute global_routing
 write_db $results/4_1_groute.odb
 write_def $results/4_1_groute.def
 set handle [open $reports/4_route.rpt w]
@@ -149,5 +159,5 @@ close $handle
 # Timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/5_fill.spef
-read_spef $results/5_fill.spef
+read_extraction $results/5_fill.spef
 report_slack 5_fill

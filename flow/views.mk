@@ -14,10 +14,14 @@ FIX_VIEWS := $(FIX)/6_final_views
 FIX_HANDOFF := $(FIX)/6_final.gds $(FIX)/6_final.v $(FIX)/6_final.spef \
 	$(FIX_VIEWS)/icache.lef $(FIX_VIEWS)/icache_slow.lib $(FIX_VIEWS)/icache_fast.lib \
 	$(FIX_VIEWS)/icache_func.sdc $(FIX_VIEWS)/icache_shift.sdc $(addprefix $(FIX_VIEWS)/constraints/,$(VIEW_SDC))
+LP_VIEWS := $(LP_SPARE)/6_final_views
+LP_HANDOFF := $(LP_SPARE)/6_final.gds $(LP_SPARE)/6_final.v $(LP_SPARE)/6_final.spef \
+	$(LP_VIEWS)/icache.lef $(LP_VIEWS)/icache_slow.lib $(LP_VIEWS)/icache_fast.lib \
+	$(LP_VIEWS)/icache_func.sdc $(LP_VIEWS)/icache_shift.sdc $(addprefix $(LP_VIEWS)/constraints/,$(VIEW_SDC))
 
 .PHONY: views check-views check-views-bad
 
-views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF)
+views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF) $(LP_HANDOFF)
 
 # The thread count changes no view, so it stays out of their digests
 VIEW_SETTINGS := $(filter-out THREADS=% ROUTE_THREADS=%,$(FINISH_ENV))
@@ -58,6 +62,7 @@ endef
 $(eval $(call revision_views,$(BUILD)/6_final,6))
 $(eval $(call revision_views,$(ECO)/6_final,eco,$(ECO_PERIOD)))
 $(eval $(call revision_views,$(FIX)/6_final,fix,$(ECO_PERIOD)))
+$(eval $(call revision_views,$(LP_SPARE)/6_final,lp,$(LP_PERIOD)))
 
 # Own check of the views
 # Each revision and corner has a flat session on the routed block and then a Liberty
@@ -66,7 +71,8 @@ $(eval $(call revision_views,$(FIX)/6_final,fix,$(ECO_PERIOD)))
 # folder, $(2) the revisions as name:stem:views and $(3) the corners.
 VIEW_CHECKS := $(BUILD)/checks/views
 VIEW_CHECK_TOOL := openroad -exit -no_splash -threads 1
-VIEW_REVISIONS := base:$(BUILD)/6_final:$(VIEWS) eco:$(ECO)/6_final:$(ECO_VIEWS) fix:$(FIX)/6_final:$(FIX_VIEWS)
+VIEW_REVISIONS := base:$(BUILD)/6_final:$(VIEWS) eco:$(ECO)/6_final:$(ECO_VIEWS) fix:$(FIX)/6_final:$(FIX_VIEWS) \
+	lp:$(LP_SPARE)/6_final:$(LP_VIEWS)
 
 define view_sessions
 	@rm -rf $(1) && mkdir -p $(1)
@@ -90,8 +96,8 @@ define view_sessions
 endef
 view_judge = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --corners "$(3)" $(1) $(2)
 
-check-views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF) $(BUILD)/6_final.def $(ECO)/6_final.def $(FIX)/6_final.def \
-		scripts/check_views.tcl scripts/check_views.py
+check-views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF) $(LP_HANDOFF) $(BUILD)/6_final.def $(ECO)/6_final.def \
+		$(FIX)/6_final.def $(LP_SPARE)/6_final.def scripts/check_views.tcl scripts/check_views.py
 	$(call view_sessions,$(VIEW_CHECKS),$(VIEW_REVISIONS),slow fast)
 	$(call view_judge,$(VIEW_CHECKS),$(VIEW_REVISIONS),slow fast)
 

@@ -9,3 +9,5 @@ design = "eco/design-fix.json"
 
 [vars]
 layout = "build/icache"
+# clk period of the workload and the timing (-D period=9.09 for the power at 110 MHz)
+period = "8.696"

@@ -7,3 +7,5 @@ design = "eco/design-lp.json"
 
 [vars]
 layout = "build/icache"
+# clk period of the workload and the timing (-D period=9.09 for the power at 110 MHz)
+period = "8.696"

@@ -10,7 +10,7 @@ gds = "$layout/fix/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { clk_period = "8.696" }
+vars = { clk_period = "$period" }
 
 [[mode]]
 name = "shift"
@@ -30,4 +30,4 @@ max = 8.696
 
 # Power and IR drop from the workload run at the raised clock
 [power]
-workload = "test=workload,seed=1 +period_ns=8.696"
+workload = "test=workload,seed=1 +period_ns=$period"

@@ -10,7 +10,7 @@ gds = "$layout/lp/spare/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { clk_period = "8.696" }
+vars = { clk_period = "$period" }
 
 [[mode]]
 name = "shift"
@@ -32,4 +32,4 @@ max = 49.87
 
 # Power and IR drop from the workload run at the raised clock
 [power]
-workload = "test=workload,seed=1 +period_ns=8.696"
+workload = "test=workload,seed=1 +period_ns=$period"
