@@ -46,28 +46,31 @@ test:
 	$(MAKE) four-state
 
 # Sign-off: the whole layout, the hand-off views, the own checks and the sign-off command
-# The four revisions run side by side with the cores split. SIGNOFF_FLAGS may add
+# The five revisions run side by side with the cores split. SIGNOFF_FLAGS may add
 # --record or --release.
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 3
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff
-SIGNOFF_REVISIONS := base eco spare fix
+SIGNOFF_REVISIONS := base eco spare fix lp
 SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_eco := signoff/$(DESIGN).toml -D revision=eco
 SIGNOFF_CONFIG_spare := signoff/$(DESIGN).toml -D revision=spare
 SIGNOFF_CONFIG_fix := signoff/$(DESIGN)-fix.toml
+SIGNOFF_CONFIG_lp := signoff/$(DESIGN)-lp.toml
 
 signoff: views check-views check-layout scan-sim four-state eco spare fix fix-source equiv-fix check-eco-patch-bad \
-		check-spare-layouts check-spare-bad eco-timing reports
+		check-spare-layouts check-spare-bad eco-timing lp lp-bench-equal equiv-lp check-lp-layout \
+		check-lp-floorplan-bad lockstep lockstep-bad reports
 	python3 scripts/check_floorplan.py $(BUILD)/2_place.def
 	@if grep -q "changed in every round so far: 0 " $(BUILD)/reports/eco*.rpt; then \
 		cmp $(BUILD)/6_final.def $(BUILD)/eco/6_final.def && echo "clock-raise revision: no cell changed, DEF equal to the 110 MHz one"; fi
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "sign-off of the four revisions, logs in $(SIGNOFF_OUT)/$(DESIGN)-REVISION.out"
+	@echo "sign-off of the five revisions, logs in $(SIGNOFF_OUT)/$(DESIGN)-REVISION.out"
 	@jobs=; for revision in $(SIGNOFF_REVISIONS); do \
 		case $$revision in \
 			base) config="$(SIGNOFF_CONFIG_base)";; eco) config="$(SIGNOFF_CONFIG_eco)";; \
 			spare) config="$(SIGNOFF_CONFIG_spare)";; fix) config="$(SIGNOFF_CONFIG_fix)";; \
+			lp) config="$(SIGNOFF_CONFIG_lp)";; \
 		esac; \
 		signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)-$$revision \
 			> $(SIGNOFF_OUT)/$(DESIGN)-$$revision.out 2>&1 & jobs="$$jobs $$!"; \

@@ -268,3 +268,10 @@ lp-margin-study: LAYOUT_ENV = $(LP_LAYOUT_ENV)
 lp-margin-study: MARGIN_THREADS = 1
 lp-margin-study:
 	$(call margin_study,$(LP)/margin-study,$(LP),$(LP_MARGIN_STAGES),$(LP_SIGNOFF_SLACK))
+
+# The hand-off table of the stepping's spare flops, committed: make doc/spare_flops_lp.rst
+.PHONY: lp-spare-handoff
+lp-spare-handoff: doc/spare_flops_lp.rst
+
+doc/spare_flops_lp.rst: $(LP_SPARE)/6_final.def flow/spare_handoff.py
+	$(FINISH_ENV) $(PYTHON_EXE) flow/spare_handoff.py $< $@ "low-power stepping" lp-spare-handoff

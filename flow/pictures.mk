@@ -20,3 +20,12 @@ runs/icache_floorplan.png: $(BUILD)/6_final_floorplan.digest
 	@head -5 $(LAYOUT_LOGS)/floorplan_picture.log
 	test -s $(BUILD)/readme/icache_floorplan.png
 	cp $(BUILD)/readme/icache_floorplan.png $@
+
+# The low-power stepping's routed layout with its spares, committed: make runs/icache_lp_layout.png
+readme-pictures: runs/icache_lp_layout.png
+
+runs/icache_lp_layout.png: $(LP)/spare/6_final.def flow/picture.tcl
+	mkdir -p $(LP)/readme $(LP)/logs
+	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(LP)/readme/icache PICTURE_DEMAND=0 PICTURE_WIDTH=900 \
+		$(PICTURE_TOOL) flow/picture.tcl > $(LP)/logs/readme_picture.log 2>&1
+	cp $(LP)/readme/icache_layout.png $@

@@ -77,6 +77,8 @@ def plain(name):
 
 def main():
     def_path, out_path = sys.argv[1:3]
+    revision, target = (sys.argv[3:5] + ['spare revision', 'spare-handoff'][len(sys.argv[3:5]):])
+    title = 'Spare flop connection' + ('' if revision == 'spare revision' else f' of the {revision}')
     sizes, outputs = read_lef(CELL_LEF)
     dbu, cells, nets = read_def(def_path)
 
@@ -165,13 +167,14 @@ def main():
         sys.exit(f'spare_handoff: {def_path} has no spare flop')
 
     with open(out_path, 'w') as handle:
-        handle.write('''.. Written by flow/spare_handoff.py from the spare revision's DEF (make spare-handoff).
+        rule = '=' * len(title)
+        handle.write(f'''.. Written by flow/spare_handoff.py from the {revision}'s DEF (make {target}).
 
-=====================
-Spare flop connection
-=====================
+{rule}
+{title}
+{rule}
 
-Each spare flop of the spare revision, with the nearest leaf of the free-running ``clk``
+Each spare flop of the {revision}, with the nearest leaf of the free-running ``clk``
 tree that has room under the fanout limit of 8, and the nearest link of a ``clk`` scan
 chain that touches no synchronizer. Distances are Manhattan, in um, from the flop's
 centre to the nearest cell on the leaf net, and to the farther of the link's two flops.
