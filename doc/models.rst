@@ -3,10 +3,11 @@ Protocol models
 ===============
 
 The refill protocol and the fetch pipeline that reads its tag and valid state were
-model-checked in Murphi before the refill RTL was written. The models, their sizes and
-what they leave out are described in *Murphi models*, beside them in ``models/``, and
-``make model`` runs them. This page keeps what they found and the rules that the RTL
-and the bench follow because of them.
+model-checked in Murphi before the refill RTL was written. The pipeline model was later
+extended with the way memo of the low-power stepping. The models, their sizes and what
+they leave out are described in *Murphi models*, beside them in ``models/``, and ``make
+model`` runs them. This page keeps what they found and the rules that the RTL and the
+bench follow because of them.
 
 Rules fixed by the models
 =========================
@@ -62,6 +63,31 @@ Parity, faults and the BTIC
   it.
 * A redirect in the same cycle as a miss or a parity error in stage S discards that
   group, and no fill or refetch starts from it.
+
+Way memo
+--------
+
+The pipeline model checks the memo of the low-power stepping against the compare it
+replaces. On every memo read, the stage-A hit of each way must equal the hit that the
+tag compare would give on the same valid bits and tags, with CACHE_EN high or low
+(*Design review*, SRAM read power, P1 and P2). Three broken memos are kept in the model,
+and ``make model-bad`` checks that each one breaks this invariant.
+
+* A memo read's stage-A hit is the memo way ANDed with that way's valid bit and
+  CACHE_EN. Without the valid bit, an INVALIDATE that lands in the F cycle of a memo
+  read leaves a hit on a line that is gone.
+* Every array write clears the memo. Without that clear, a hit on the old line of the
+  victim way can set the memo at the edge of the fill's first write. If the throttle
+  then holds the fetch until the last write, the next memo read takes the way that
+  now holds the new line.
+* The memo's line is compared with the next address on every use. Without the
+  compare, the hit of the last group of a line, in the cycle that group 0 of the next
+  line issues, opens its way for group 1 of the next line.
+* A clear wins over a set in the same cycle. The model passes without this rule too,
+  because a memo set at such an edge either still holds the right way or points at a
+  way whose valid bit the same edge clears, and a fill's next write clears it before
+  that way is valid again. The rule is kept, so that the memo does not rest on those
+  two alone.
 
 Counterexamples
 ===============

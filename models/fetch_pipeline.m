@@ -6,6 +6,10 @@ const
   WAYS: 2;
   ADDRESSES: 6;  -- LINES * GROUPS
 
+  -- Broken way memo for model-bad: 0 is the RTL, 1 keeps the memo over an array
+  -- write, 2 drops the valid bit from a memo hit, 3 drops the line compare
+  MEMO_FAULT: 0;
+
 type
   line_t: 0..LINES-1;
   group_t: 0..GROUPS-1;
@@ -22,21 +26,28 @@ type
 
   refill_state_t: enum { RefillIdle, RefillRequest, RefillBurst, RefillDrain };
 
-  -- stage A holds what the SRAMs returned at the edge that ended F
+  valid_t: array [way_t] of boolean;
+
+  -- stage A holds what the SRAMs returned at the edge that ended F. A memo read
+  -- leaves the tag SRAMs idle and reads the data of its own way only.
   stage_a_t: record
     valid: boolean;
     address: address_t;
+    memo: boolean;
+    memo_way: way_t;
     match: array [way_t] of boolean;
     data: array [way_t] of bit_t;
   end;
 
-  -- stage S holds the hit registered at the end of A
+  -- stage S holds the hit registered at the end of A, and for a miss whether
+  -- the lookup ran with the cache enabled
   stage_s_t: record
     valid: boolean;
     address: address_t;
     hit: boolean;
     way: way_t;
     data: bit_t;
+    enabled: boolean;
   end;
 
   fill_buffer_t: record
@@ -49,7 +60,7 @@ type
 
 var
   -- flops and SRAMs of the one set
-  valid: array [way_t] of boolean;
+  valid: valid_t;
   tag: array [way_t] of line_t;
   data: array [way_t] of array [group_t] of bit_t;
   lru: way_t;
@@ -61,6 +72,12 @@ var
   stage_s: stage_s_t;
   delivered: boolean;
   faulted: boolean;
+
+  -- way memo
+  memo_valid: boolean;
+  memo_way: way_t;
+  memo_line: line_t;
+  memo_next: boolean;
 
   -- refill
   refill_state: refill_state_t;
@@ -106,10 +123,24 @@ begin
   return a.line = b.line & a.group = b.group;
 end;
 
+-- Stage-A hit of way w, from the valid flops and CACHE_EN of the A cycle
+function lookup_hit(a: stage_a_t; valid_now: valid_t; enabled: boolean; w: way_t): boolean;
+begin
+  if !a.memo then
+    return enabled & valid_now[w] & a.match[w];
+  elsif MEMO_FAULT = 2 then
+    return enabled & a.memo_way = w;
+  else
+    return enabled & valid_now[w] & a.memo_way = w;
+  endif;
+end;
+
 procedure clear_stage_a();
 begin
   stage_a.valid := false;
   undefine stage_a.address;
+  undefine stage_a.memo;
+  undefine stage_a.memo_way;
   undefine stage_a.match;
   undefine stage_a.data;
 end;
@@ -121,6 +152,7 @@ begin
   undefine stage_s.hit;
   undefine stage_s.way;
   undefine stage_s.data;
+  undefine stage_s.enabled;
 end;
 
 procedure clear_fill_buffer();
@@ -178,6 +210,11 @@ begin
   delivered := false;
   faulted := false;
 
+  memo_valid := false;
+  undefine memo_way;
+  undefine memo_line;
+  memo_next := false;
+
   refill_state := RefillIdle;
   undefine fill_line;
   undefine fill_way;
@@ -196,21 +233,34 @@ begin
   quiet := false;
 end;
 
+-- hold stands for the throttle, which holds off the sequential read of this
+-- cycle, and cache_enable is CTRL.CACHE_EN in this cycle. To keep the state
+-- space small, hold is only offered while the memo is valid and CACHE_EN is
+-- only low in the A cycle of a memo read.
 ruleset redirect: redirect_t; invalidate: boolean; queue_full: boolean;
-        parity_error: boolean; bus: bus_t do
+        parity_error: boolean; bus: bus_t; hold: boolean; cache_enable: boolean do
 rule "clock"
   -- inputs that cannot matter in this state stay idle
   (redirect = ADDRESSES | !quiet | faulted | !fetching)
-  & !(quiet & (invalidate | queue_full | parity_error | bus = BusError))
+  & !(quiet & (invalidate | queue_full | parity_error | bus = BusError | hold | !cache_enable))
+  & (cache_enable | (stage_a.valid & stage_a.memo))
   & (bus = BusIdle | refill_state != RefillIdle)
   & (bus != BusError | refill_state = RefillBurst | refill_state = RefillDrain)
   & (!parity_error | (stage_s.valid & stage_s.hit))
   & (!queue_full | stage_s.valid)
+  & (!hold | (memo_valid & redirect = ADDRESSES & fetching & !faulted))
 ==>
 var
-  valid_in_a: array [way_t] of boolean;
+  valid_in_a: valid_t;
   old_a: stage_a_t;
   old_s: stage_s_t;
+  old_next: address_t;
+  old_memo_way: way_t;
+  hit_in_a: boolean;
+  memo_clear: boolean;
+  hit_way: way_t;
+  line_crossing: boolean;
+  memo_read: boolean;
   use_fill_buffer: boolean;
   line_in_fill_buffer: boolean;
   replay: boolean;
@@ -229,6 +279,10 @@ begin
   valid_in_a := valid;
   old_a := stage_a;
   old_s := stage_s;
+  old_next := next_fetch;
+  if memo_next then
+    old_memo_way := memo_way;
+  endif;
   delivered := false;
   replay := false;
   start_miss := false;
@@ -302,6 +356,7 @@ begin
   array_priority := write_deferred & array_request;
 
   issue := false;
+  memo_read := false;
   if redirect != ADDRESSES then
     issue := true;
     issue_address.line := redirect / GROUPS;
@@ -312,9 +367,10 @@ begin
   elsif replay then
     issue := true;
     issue_address := old_s.address;
-  elsif fetching & !faulted & !array_priority then
+  elsif fetching & !faulted & !array_priority & !hold then
     issue := true;
     issue_address := next_fetch;
+    memo_read := memo_next;
   endif;
 
   array_write := array_request & !issue;
@@ -425,10 +481,21 @@ begin
     endif;
     refetching := start_parity;
     refill_state := RefillRequest;
-    fill_way := victim;
     fill_received := 0;
-    write_active := true;
-    write_count := 0;
+    -- A miss looked up with the cache disabled cannot tell whether its line is
+    -- already in a way, so it is served from the fill buffer alone
+    if start_parity then
+      write_active := cache_enable;
+    else
+      write_active := old_s.enabled & cache_enable;
+    endif;
+    if write_active then
+      fill_way := victim;
+      write_count := 0;
+    else
+      undefine fill_way;
+      undefine write_count;
+    endif;
     write_deferred := false;
     invalidated_during_fill := false;
     fill_buffer.forward := true;
@@ -446,13 +513,19 @@ begin
   if issue then
     stage_a.valid := true;
     stage_a.address := issue_address;
+    stage_a.memo := memo_read;
+    if memo_read then
+      stage_a.memo_way := old_memo_way;
+    endif;
     for w: way_t do
-      if isundefined(tag[w]) then
+      if memo_read then
+      elsif isundefined(tag[w]) then
         stage_a.match[w] := false;
       else
         stage_a.match[w] := tag[w] = issue_address.line;
       endif;
-      if isundefined(data[w][issue_address.group]) then
+      if memo_read & w != old_memo_way then
+      elsif isundefined(data[w][issue_address.group]) then
         undefine stage_a.data[w];
       else
         stage_a.data[w] := data[w][issue_address.group];
@@ -463,24 +536,55 @@ begin
     undefine next_fetch;
   endif;
 
-  -- Stage A: tag compare with the valid flops of this cycle
+  -- Stage A: tag compare, or the memo's way, with the valid flops of this cycle.
+  -- The lookup runs even for a group that is flushed, and its hit still sets the memo.
+  hit_in_a := false;
+  if old_a.valid then
+    for w: way_t do
+      if lookup_hit(old_a, valid_in_a, cache_enable, w) then
+        assert !hit_in_a "two ways hit";
+        hit_in_a := true;
+        hit_way := w;
+      endif;
+    endfor;
+  endif;
+
   clear_stage_s();
   if old_a.valid & redirect = ADDRESSES & !replay & !faulted then
     stage_s.valid := true;
     stage_s.address := old_a.address;
-    stage_s.hit := false;
-    for w: way_t do
-      if valid_in_a[w] & old_a.match[w] then
-        assert !stage_s.hit "two ways hit";
-        stage_s.hit := true;
-        stage_s.way := w;
-        if isundefined(old_a.data[w]) then
-          undefine stage_s.data;
-        else
-          stage_s.data := old_a.data[w];
-        endif;
+    stage_s.hit := hit_in_a;
+    if hit_in_a then
+      stage_s.way := hit_way;
+      if isundefined(old_a.data[hit_way]) then
+        undefine stage_s.data;
+      else
+        stage_s.data := old_a.data[hit_way];
       endif;
-    endfor;
+    else
+      stage_s.enabled := cache_enable;
+    endif;
+  endif;
+
+  -- Way memo
+  memo_clear := redirect != ADDRESSES | replay
+    | (old_s.valid & (!old_s.hit | parity_error))
+    | (array_write & MEMO_FAULT != 1)
+    | invalidate | !cache_enable;
+  memo_valid := (hit_in_a | memo_valid) & !memo_clear;
+  if hit_in_a then
+    memo_way := hit_way;
+    memo_line := old_a.address.line;
+  endif;
+
+  -- The next read's memo decision is registered, so it is made from this cycle's
+  -- next address and the memo as it will stand at the edge
+  line_crossing := issue & !isundefined(old_next.group) & old_next.group = GROUPS-1;
+  memo_next := memo_valid & !line_crossing & !isundefined(old_next.line)
+    & (old_next.line = memo_line | MEMO_FAULT = 3);
+  if !memo_valid then
+    undefine memo_way;
+    undefine memo_line;
   endif;
 end;
 endruleset;
@@ -507,6 +611,16 @@ invariant "fill way is invalid between its first and last write"
 invariant "cancelled fill never forwards"
   invalidated_during_fill -> !fill_buffer.forward;
 
+-- The A cycle of the group in stage_a sees the valid flops and tags of this
+-- state, because no tag write shares a cycle with a read. CACHE_EN of that
+-- cycle is not known yet, so both values are checked.
+invariant "memo read hits as the tag compare"
+  (stage_a.valid & stage_a.memo) ->
+    forall w: way_t do forall enabled: boolean do
+      lookup_hit(stage_a, valid, enabled, w)
+        = (enabled & valid[w] & !isundefined(tag[w]) & tag[w] = stage_a.address.line)
+    endforall endforall;
+
 -- Progress once the environment is quiet
 liveness "fetch delivers or stops on a fault"
   delivered | faulted;
@@ -517,3 +631,5 @@ cover "array write after rlast" write_active & refill_state = RefillIdle;
 cover "fill cancelled" refill_state = RefillDrain;
 cover "parity refetch" refetching & refill_state = RefillBurst;
 cover "fault delivered" faulted;
+cover "memo read" stage_a.valid & stage_a.memo & valid[stage_a.memo_way];
+cover "memo read meets a cleared way" stage_a.valid & stage_a.memo & !valid[stage_a.memo_way];

@@ -7,7 +7,7 @@ MODEL_THREADS ?= 4
 MODEL_BUILD ?= build/model
 MODEL_NAMES := refill fetch_pipeline
 
-.PHONY: model model-rumur
+.PHONY: model model-bad model-rumur
 .PRECIOUS: $(MODEL_BUILD)/%.c
 
 model-rumur:
@@ -43,3 +43,38 @@ model: model-rumur $(MODEL_NAMES:%=$(MODEL_BUILD)/%.verifier)
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "model: failed:$$failed" >&2; exit 1; fi
+
+# Broken copies of the fetch pipeline model, one per MEMO_FAULT value. Each
+# must stop on the memo invariant, and the grep makes sure that it is this
+# invariant and not some other error that stopped it.
+MEMO_FAULTS := 1 2 3
+MEMO_INVARIANT := memo read hits as the tag compare
+
+.PRECIOUS: $(MODEL_BUILD)/fetch_pipeline-fault%.m $(MODEL_BUILD)/fetch_pipeline-fault%.c
+
+$(MODEL_BUILD)/fetch_pipeline-fault%.m: models/fetch_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  MEMO_FAULT: 0;$$/  MEMO_FAULT: $*;/' $< > $@
+	grep -q '^  MEMO_FAULT: $*;$$' $@ || { echo "model-bad: MEMO_FAULT not found in $<" >&2; rm -f $@; exit 1; }
+
+$(MODEL_BUILD)/fetch_pipeline-fault%.c: $(MODEL_BUILD)/fetch_pipeline-fault%.m | model-rumur
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+model-bad: model-rumur $(MEMO_FAULTS:%=$(MODEL_BUILD)/fetch_pipeline-fault%.verifier)
+	@failed=""; \
+	for fault in $(MEMO_FAULTS); do \
+	  name=fetch_pipeline-fault$$fault; \
+	  log=$(MODEL_BUILD)/$$name.log; \
+	  start=$$(date +%s); \
+	  ./$(MODEL_BUILD)/$$name.verifier > $$log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  steps=$$(grep -c '^Rule ' $$log); \
+	  if [ $$status -ne 0 ] && grep -q 'invariant "$(MEMO_INVARIANT)" failed' $$log; then \
+	    echo "model-bad: MEMO_FAULT $$fault caught by \"$(MEMO_INVARIANT)\" after $$steps steps ($$seconds s)"; \
+	  else \
+	    echo "model-bad: MEMO_FAULT $$fault NOT caught (exit $$status, $$seconds s), see $$log" >&2; \
+	    grep -E 'failed|No error found' $$log >&2; \
+	    failed="$$failed $$fault"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model-bad: missed faults:$$failed" >&2; exit 1; fi
