@@ -7,7 +7,8 @@ one copy per core, with the core's pipeline to the south and the flash controlle
 matrix to the north. One layout serves two speed grades, 110 MHz for the stepping that
 ships now and 115 MHz for the next. The next stepping is the fix revision, which carries
 spare cells in its base layers and corrects a parity refetch fault with one of them, in
-the metal layers. These notes list what the chip must provide and respect. The ports and registers are specified in *Instruction cache interface*, and the
+the metal layers. The low-power stepping is a drop-in for it at the same grade, with a
+layout of its own that draws about a third less power. These notes list what the chip must provide and respect. The ports and registers are specified in *Instruction cache interface*, and the
 design in *Instruction cache specification*.
 
 Hand-off views
@@ -52,9 +53,9 @@ final layout with ``write_sdc`` and name the reference register of each budget i
 so any timer reads them. Every view is rebuilt by ``make`` when the content of its
 inputs changes.
 
-The clock-raise and fix revisions get the same set of files under ``build/icache/eco/``
-and ``build/icache/fix/``, each with its own ``6_final_views/`` and a core clock of
-8.696 ns. The spare revision's layout, netlist, SPEF and GDS are under
+The clock-raise, fix and low-power revisions get the same set of files under
+``build/icache/eco/``, ``build/icache/fix/`` and ``build/icache/lp/spare/``, each with its
+own ``6_final_views/`` and a core clock of 8.696 ns. The spare revision's layout, netlist, SPEF and GDS are under
 ``build/icache/spare/``. It has no views of its own, since it ships only as the base of
 the fix revision.
 
@@ -85,18 +86,20 @@ whose core clock runs at 8.696 ns.
 The slack in the table comes from the sign-off runs of release 1.2 (run record "Release
 1.2").
 
-=========== ============ ================================ ============== ==============
-revision    ``clk``      database                         setup, slow    hold, fast
-=========== ============ ================================ ============== ==============
-base        110 MHz      ``build/icache/6_final.*``       +0.709 ns      +0.026 ns
-            (9.09 ns)                                     (icache-base)  (icache-base)
-clock raise 115 MHz      ``build/icache/eco/6_final.*``   +0.315 ns      +0.026 ns
-            (8.696 ns)                                    (icache-eco)   (icache-eco)
-spare       110 MHz      ``build/icache/spare/6_final.*`` +0.705 ns      +0.027 ns
-            (9.09 ns)                                     (icache-spare) (icache-spare)
-fix         115 MHz      ``build/icache/fix/6_final.*``   +0.310 ns      +0.027 ns
-            (8.696 ns)                                    (icache-fix)   (icache-fix)
-=========== ============ ================================ ============== ==============
+=========== ========== =================================== ============== ==============
+revision    ``clk``    database                            setup, slow    hold, fast
+=========== ========== =================================== ============== ==============
+base        110 MHz    ``build/icache/6_final.*``          +0.709 ns      +0.026 ns
+            (9.09 ns)                                      (icache-base)  (icache-base)
+clock raise 115 MHz    ``build/icache/eco/6_final.*``      +0.315 ns      +0.026 ns
+            (8.696 ns)                                     (icache-eco)   (icache-eco)
+spare       110 MHz    ``build/icache/spare/6_final.*``    +0.705 ns      +0.027 ns
+            (9.09 ns)                                      (icache-spare) (icache-spare)
+fix         115 MHz    ``build/icache/fix/6_final.*``      +0.310 ns      +0.027 ns
+            (8.696 ns)                                     (icache-fix)   (icache-fix)
+low-power   115 MHz    ``build/icache/lp/spare/6_final.*`` +0.402 ns      +0.072 ns
+            (8.696 ns)                                     (icache-lp)    (icache-lp)
+=========== ========== =================================== ============== ==============
 
 The clock-raise revision changed no cell, because the 110 MHz database already meets
 8.696 ns, and its DEF equals the 110 MHz one. It passes every check but ``frozen``, which
@@ -115,6 +118,27 @@ error that meets a waiting refetch (*Instruction cache interface*, corner cases)
 views are in ``build/icache/fix/``, and its timing at 9.09 ns is in ``make reports``
 (``signoff-fix-909``). The sign-off figures of every revision are in run record "Release
 1.2", and the open items in the README, section Release 1.2.
+
+Low-power stepping
+------------------
+
+The low-power stepping (*Instruction cache specification*, section Low-power stepping)
+is a drop-in for the fix revision. Its ports, registers and behaviour at the ports are
+those of the fix revision, cycle for cycle, and its outline, pins and pin order are
+those of the fix revision's DEF, which the sign-off ``frozen`` check holds. Everything
+inside the outline is new: the cells, the clock tree and the wiring come from a layout
+of its own on the floorplan of release 1.0, so the SRAMs and the supply straps stand
+where they stood. Its clock insertion delay and port timing are in its own views, which
+the chip must read in place of the fix revision's. Its views are in
+``build/icache/lp/spare/``, with ``make reports`` at 8.696 ns (``signoff-lp``) and 9.09
+ns (``signoff-lp-909``).
+
+It draws 38.00 mW on the workload at 115 MHz against the fix revision's 58.68 mW, and
+36.38 mW at 110 MHz (run record "Low-power stepping"). It carries 96 clusters of spare
+cells, placed by the rule of the spare revision on its own slack. *Spare flop connection
+of the low-power stepping* lists its spare flops with their nearest clock leaves and
+chain links (``make lp-spare-handoff``). A metal-only change to it follows the fix
+revision's stage, which has not yet run on this layout.
 
 Spare cells and metal-only changes
 ----------------------------------

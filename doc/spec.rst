@@ -762,6 +762,14 @@ their result on sign-off's parasitics instead (*Clock-raise and fix revisions*, 
 Timing on sign-off's parasitics), and ``make margin-study`` lists the 20 endpoints
 nearest sign-off's worst with each stage's slack of them.
 
+The low-power stepping's flow takes the factors into its stages. Its estimates read the
+extraction rules with their capacitance scaled by 1.12 for setup and 0.88 for hold, and
+its final extraction is read with the capacitance unit scaled the same way, as sign-off
+writes it. On that layout the final stage read at most 0.023 ns more slack than sign-off
+over the 1,683 endpoints within 1 ns of the worst, and 11 to 27 ps less on the 20
+nearest the worst, with the same 0.05 ns margins (``make lp-margin-study``, run record
+"Low-power stepping").
+
 Earlier layouts repaired with 0.382 ns, the period that the clock raise takes off, which
 closed the base at 115 MHz. With 0.05 ns the base still keeps about 0.7 ns at 110 MHz,
 because most paths are short of the period by far after synthesis, and the figures are in
@@ -923,6 +931,116 @@ described in *Clock-raise and fix revisions*.
 
 Release 1.1 made the same fix as one OR gate added to the base layers of the 110 MHz
 database and signed it off at 110 MHz. Its commit still builds that revision.
+
+Low-power stepping
+==================
+
+The low-power stepping is the stepping of the fix revision with a way memo, so that most
+sequential reads enable one way instead of all four. Its ports behave cycle for cycle as
+the stepping's do, and it is built from RTL through the whole flow on the floorplan of
+release 1.0, with the spare cells of the spare revision, and signed off at 115 MHz. Like
+the fix, the change is a patch (``eco/way-memo.patch``) that make applies to a copy of
+the RTL after the fix's patch. It adds no port and no register visible at the ports.
+
+The SRAMs take most of the block's workload power, 37.6 of 58.7 mW in the stepping at 115
+MHz (run record "Release 1.2"), and every cache read enables all ten cache SRAMs. A group
+that follows its predecessor in the same line can only hit in the way that the
+predecessor hit, so the tag compare and three of the four ways are wasted on it.
+
+Way memo
+--------
+
+=================== ===== ===========================================================
+register            bits  content
+=================== ===== ===========================================================
+``memo_valid``      1     the memo holds a line that hit
+``memo_way``        2     the way that the line hit in
+``memo_line``       26    the line address [31:6]
+``memo_next``       1     the next address register lies in the memo's line
+``memo_shut``       4     the ways that a read from the next address register leaves off
+``a_memo``          1     the read in stage A is a memo read
+``a_memo_way``      4     its way, one-hot
+``s_memo``          1     the read in stage S was a memo read
+=================== ===== ===========================================================
+
+Every one of them is a scan flop with reset. Any stage-A hit sets the memo to its way and
+line. The memo is cleared by anything other than a sequential read in the same line: a
+redirect, an align restart, a stage-S restart (a miss, a parity error or a replay), a
+BTIC hit and the cycle after it, a group from the fill buffer, any refill write to the
+memo's set or to the set in stage A, INVALIDATE, CTRL.CACHE_EN low, ``scan_en`` and reset. A
+clear in a cycle wins over a set in the same cycle. A line crossing needs no clear of its
+own, because ``memo_next`` is computed every cycle by comparing the line of the next
+address register, as it will be after this cycle's read, with the memo's line, and is
+low when that read leaves the line at group 7.
+
+A read is a memo read when ``memo_next`` is set and stage F takes its address from the
+next address register. Redirects and align restarts read every way. A memo read enables
+only the memo way's data and predecode SRAMs, neither tag SRAM, and only that way's
+capture register is clocked in stage A. Its stage-A hit is the memo way ANDed with that
+way's valid bit and CACHE_EN, as the compare does, so an INVALIDATE or a CTRL write that
+lands while the read is in flight gives the same miss as in the stepping.
+
+The memo is set from the stage-A hit alone. The tag parity of the line is checked in
+stage S of the read that set the memo, one cycle later, and an error there restarts
+fetch, which drops the memo read issued behind it. A memo read's own tag parity check is
+off in stage S, because its idle tag SRAMs show an older word. Data and predecode parity
+are checked as on every read.
+
+Example
+-------
+
+Straight code enters line 0x2100 at group 0, which is in way 2.
+
+* Cycle 0. Group 0 (0x2100) issues to all ten SRAMs.
+* Cycle 1. Group 0 hits way 2 in stage A, so the memo takes way 2 and line 0x2100.
+  Group 1 issues to all SRAMs, because the memo is set only at the end of this cycle.
+* Cycle 2. ``memo_next`` is set, since the next address 0x2110 lies in the memo's line.
+  Group 2 issues as a memo read to the data and predecode SRAMs of way 2 alone.
+* Cycles 3 to 7. Groups 3 to 7 issue as memo reads.
+* Cycle 8. Group 0 of line 0x2140 issues to all SRAMs, since the read of group 7 in
+  cycle 7 left the line.
+
+A long sequential run therefore reads one way in six groups of eight.
+
+Timing
+------
+
+The SRAM enables of way w are ``fetch_req & (redirect | align_restart | (read_next &
+~memo_shut[w]))``, where ``memo_shut`` is the registered complement of the ways a read
+from the next address register may enable. That adds one gate behind a register to the
+stepping's enable, and no port reaches an enable through the memo. The memo is set from
+the stage-A compare, like the hit vector, and the compare's result only picks between two
+line compares that run beside it (the next address against the line in stage A, and
+against the memo's line) on its way to ``memo_next`` and ``memo_shut``. With the line
+compare behind the hit instead, the first layout met 8.696 ns by 0.023 ns at sign-off,
+with the path from the tag SRAM through the compare and 1.2 mm of wire to the fetch unit
+as the worst. With both compares ahead of it, the worst path of the memo, from the tag
+SRAM to ``memo_shut``, has +0.402 ns of slack at sign-off (run record "Low-power
+stepping").
+
+Saving
+------
+
+Reads by role on the testbench's workload, counted by the lockstep's SRAM monitor over
+the whole run of 7,637 cycles (``make lockstep-workload``):
+
+========================== =============== ==================
+enables per 100 cycles     stepping        low-power stepping
+========================== =============== ==================
+data SRAM reads            257.4           124.7
+predecode SRAM reads       257.4           124.7
+tag SRAM reads             128.7           40.3
+BTIC SRAM reads            12.0            12.0
+memo reads                 \-              44.2
+========================== =============== ==================
+
+The stepping reads all ways 64.4 times per 100 cycles, and 44.2 of those become memo
+reads, 69% rather than the 40% that the plan expected from three taken branches a pass.
+Most of the workload's groups follow a group of the same line, and a BTIC hit costs only
+the two reads after its target. At the typical corner a read of all ten SRAMs takes 498 pJ
+and a memo read 105 pJ, so the memo should save about 0.442 x 393 pJ per cycle, 20 mW at
+115 MHz. Sign-off gives 38.00 mW against the stepping's 58.68 mW, 35.2%
+less (run record "Low-power stepping"), against a goal of at most 49.87 mW.
 
 Known limitations
 =================
