@@ -240,3 +240,15 @@ must have run first::
 
     make fix fix-source
     signoff run signoff/icache-fix.toml
+
+Low-power stepping
+==================
+
+``way-memo.patch`` is the way memo of the low-power stepping (*Instruction cache
+specification*, section Low-power stepping). ``make lp-source`` copies the RTL and the
+testbench to ``build/icache/lp/src/`` and applies ``parity-refetch.patch`` and then
+``way-memo.patch``, which touches only ``icache.sv``, ``icache_fetch_addr.sv`` and
+``icache_tag.sv``. ``design-lp.json`` names that copy for sign-off. The testbench is the
+fix revision's, file for file, which ``make lp-bench-equal`` checks. Unlike the other
+revisions here, the low-power stepping is a new layout, built by ``make lp`` through the
+whole flow and the spare stage (``flow/lp.mk``), so it takes no ECO stage.
