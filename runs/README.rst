@@ -191,3 +191,21 @@ it is committed as written.
      - 0
      - 0 (main deck; extra sets left out)
      - 0.574 / 0.574 / 0.598 / 0.598
+   * - 014 low-power stepping, line compare behind the hit
+     - 48 entries, way memo, 8.696 ns
+     - final, spares, sign-off (FAIL on its missing record row alone)
+     - +0.023 (sign-off)
+     - 0
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0 (main deck), 0 router markers
+     - \-
+   * - 014 low-power stepping, both line compares beside the tag compare
+     - 48 entries, way memo, 8.696 ns
+     - final, spares, sign-off (FAIL on its missing record row alone)
+     - +0.402 (sign-off)
+     - 0
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0 (main deck), 0 router markers
+     - 0.583

@@ -8,19 +8,69 @@ instructions per cycle through a four-entry queue. Misses are filled over a 64-b
 read master, and the control registers sit on APB3 in their own clock. The block is
 hardened flat on IHP SG13G2 with 12 of the kit's SRAMs, closed at 110 MHz, with a timing
 ECO that raises it to 115 MHz, spare cells added to the routed database (the spare
-revision), and the next stepping's fix wired from those spares in metal only and signed
-off at 115 MHz (the fix revision).
+revision), the next stepping's fix wired from those spares in metal only and signed
+off at 115 MHz (the fix revision), and a low-power stepping of that grade whose cache
+reads in the line of the last hit enable one way's SRAMs only (the low-power
+revision).
 
 ![Floorplan of the final layout: the 12 SRAMs by role and the standard cells coloured by unit, without wiring (make runs/icache_floorplan.png)](runs/icache_floorplan.png)
 
-The routed layout is in `runs/icache_layout.png`. Both pictures come from `make`.
+The routed layout is in `runs/icache_layout.png`, and the low-power stepping's in
+`runs/icache_lp_layout.png`. The pictures come from `make`.
 
 The design is described in `doc/`: *Instruction cache specification* (the plan, with
 floorplan, clocking and budgets), *Instruction cache interface* (what is seen at the ports
 and registers), *Integration notes*, *Design review*, *Instruction cache
 microarchitecture*, *Peripheral units of the instruction cache* and *Protocol models*.
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 is commit @@COMMIT@@. It adds the low-power stepping, `icache-lp`: the fix
+revision's RTL with a same-line way memo, built through the whole flow on the release
+1.0 floorplan, given spare cells by the rule of the spare revision, and signed off at
+115 MHz as a drop-in for the fix revision. The RTL, scripts and layouts of releases 1.0
+to 1.2 are unchanged. Every figure below comes from `make signoff` on a clean checkout
+of that commit with `SIGNOFF_FLAGS=--record` (@@RECORD_TIME@@), followed by a run of each
+revision with `--release` (run record 015, figures in `runs/signoff.csv`).
+
+| revision | what it is | `make signoff --record` | `--release` |
+|---|---|---|---|
+@@VERDICTS@@
+
+* The **low-power stepping** reads only the memo's way on a sequential read in the line
+  of the last stage-A hit, with neither tag SRAM (*Instruction cache specification*,
+  section Low-power stepping, and design review items P1 to P3). Its workload power at
+  115 MHz is @@LP_POWER@@ mW against the fix revision's @@FIX_POWER@@ mW, @@DROP@@ less,
+  where the goal was at least 15% (at most 49.87 mW). The SRAMs fell from 37.64 to 17.80
+  mW. Its worst setup slack at 8.696 ns is @@LP_SETUP@@ ns, on the memo's own path from the
+  tag SRAM. The `frozen` check holds the fix revision's pins, pin order and outline.
+* A lockstep simulation runs the fix revision's RTL and the low-power RTL on the same
+  random traffic and compares every output port every cycle (*Lockstep of the low-power
+  stepping*). It found no difference in eight seeds of 2 million cycles, and it fails on
+  a memo that a refill write does not clear, on a memo hit without the valid bit, and on
+  the testbench's surviving mutant (`make lockstep-bad`). The fetch pipeline model gained
+  the memo and checks that every memo read hits as the tag compare would.
+* The low-power stepping's layout stages read wire capacitance as sign-off does (1.12 at
+  the slow corner, 0.88 at the fast one). Its final stage reads within 27 ps of sign-off
+  on the 20 endpoints nearest the worst (`make lp-margin-study`). The frozen flow keeps
+  its settings.
+* The 115 MHz clock raise (icache-eco) is still not signed off. Its `tool:` row was
+  tried again with the sign-off command's current version and gives the same refusal.
+
+![The low-power stepping's routed layout with its 96 spare clusters (make runs/icache_lp_layout.png)](runs/icache_lp_layout.png)
+
+Releases 1.0, 1.1 and 1.2 still rebuild their DEFs byte for byte from their commits (run
+record 015).
+
+| target | limit | measured | run |
+|---|---|---|---|
+@@TARGETS@@
+
+Open items and known limits:
+
+@@OPEN@@
+
+### Release 1.2
 
 Release 1.2 is commit 120d192. It adds the spare revision and replaces release 1.1's fix
 revision with the next stepping, wired from spares in metal only and signed off at 115
@@ -147,10 +197,10 @@ and the layout platform through `FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, testbench, coverage and mutants of the frozen RTL and of the fix revision's patched copy; the fix's test on the frozen RTL; synthesis through global placement; equivalence of the placed netlist with the RTL; the early sign-off run; the floorplan check; the four-state reset check |
-| `make` | the whole layout, the 115 MHz ECO, the spare and fix revisions and the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC under `build/icache/`, `build/icache/eco/` and `build/icache/fix/`, and both README pictures |
-| `make signoff` | the layout, the views, the reports, the own checks (floorplan, clock skew, top metal, scan shift, four-state, views, spare flops, the fix's equivalence and patch search, the ECO timing) and the sign-off command for the four revisions side by side (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make reports` | timing by mode, corner, path group and port group, clock insertion delay, and the workload's power and static IR drop, for the base, clock-raise and fix revisions |
+| `make test` | the CI test: lock, design, testbench, coverage and mutants of the frozen RTL and of the patched copies of the fix revision and the low-power stepping; the fix's test on the frozen RTL; the short lockstep of both steppings and its broken memos; synthesis through global placement; equivalence of the placed netlist with the RTL; the early sign-off run; the floorplan check; the four-state reset check |
+| `make` | the whole layout, the 115 MHz ECO, the spare, fix and low-power revisions and the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC under `build/icache/`, `build/icache/eco/`, `build/icache/fix/` and `build/icache/lp/spare/`, and the README pictures |
+| `make signoff` | the layout, the views, the reports, the own checks (floorplan, clock skew, top metal, scan shift, four-state, views, spare flops, the fix's equivalence and patch search, the ECO timing, the low-power stepping's layout checks and equivalence, the lockstep) and the sign-off command for the five revisions side by side (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make reports` | timing by mode, corner, path group and port group, clock insertion delay, and the workload's power and static IR drop, for the base, clock-raise, fix and low-power revisions |
 | `make check-views` | the LEF against the final DEF and the Liberty views against flat timing, for every revision with views at both corners (`make check-views-bad` shows it failing on two bad views) |
 | `make margin-study` | each layout stage's endpoint slack against the sign-off run's, for the repair margins, with the 20 endpoints nearest sign-off's worst |
 | `make eco` | the 115 MHz timing ECO rounds on the routed 110 MHz database (`eco/README.rst`) |
@@ -159,7 +209,10 @@ and the layout platform through `FLOW_HOME`.
 | `make eco-timing` | the spare and fix revisions timed on sign-off's parasitics of their start database, at 9.09 and 8.696 ns |
 | `make check-spare-layouts` | the floorplan check and the scan shift on the spare and fix layouts, with the spare flops held to their ties (`make check-spare-bad` shows both failing on a spare flop on a clock leaf) |
 | `make drc-extra` | the kit's extra DRC rule sets on the 110 MHz GDS, in a drc-only run of their own (about five hours, run record 009) |
-| `make model` | the two Murphi models of the refill protocol and the fetch pipeline (outside CI) |
+| `make lp` | the low-power stepping: the patched copy (`make lp-source`), its synthesis, the whole flow on the release 1.0 floorplan and the spare stage (`flow/lp.mk`); `make equiv-lp` proves it, `make check-lp-layout` runs the own layout checks on it, `make lp-margin-study` pairs its stages' slack with sign-off's, `make lp-spare-handoff` writes *Spare flop connection of the low-power stepping* |
+| `make lockstep` | the lockstep of the fix revision's RTL and the low-power RTL, eight seeds (`make lockstep-short` for CI, `make lockstep-bad` on three broken copies, `make lockstep-workload` for the SRAM enables on the testbench's workload) |
+| `make power-breakdown` | sign-off's workload power of the base, fix and low-power revisions by group (`make check-power-breakdown-bad` shows it failing on a listing without a tag SRAM) |
+| `make model` | the two Murphi models of the refill protocol and the fetch pipeline, with the way memo (outside CI); `make model-bad` runs three broken memos |
 
 `tb/run.sh` runs the testbench in Verilator or in the four-state simulator.
 
@@ -179,7 +232,12 @@ scan enable on a tie-low cell, reset on a tie-high cell) and out of the chains, 
 `make check-spare-bad` passes only when both fail on a spare flop whose clock is on a
 clock leaf. For the fix revision, `make fix-test-frozen` passes only when the new test fails on the frozen
 RTL, and `make check-eco-patch-bad` only when the patch search refuses a netlist with a
-second, unrelated change. Each was seen to fail on a bad input. The SDC sets no
+second, unrelated change. For the low-power stepping, the lockstep compares its ports with
+the fix revision's RTL every cycle (`make lockstep`, seen to fail by `make
+lockstep-bad`), the fetch pipeline model checks its memo (`make model-bad`), and `make
+check-lp-layout` runs the floorplan, scan shift, clock skew and top-metal checks on its
+layout (`make check-lp-floorplan-bad` shows the floorplan comparison failing on a moved
+pin). Each was seen to fail on a bad input. The SDC sets no
 clock-path slew limit, so no clock slew script is needed. Flat timing across a hierarchy
 does not apply, since the block is flat.
 
