@@ -7,9 +7,9 @@ LOCKSTEP := $(BUILD)/lockstep
 LOCKSTEP_STEP := $(LOCKSTEP)/step
 LOCKSTEP_STEP_FILES := $(addprefix $(LOCKSTEP_STEP)/,$(notdir $(RTL_FILES)))
 LOCKSTEP_BENCH := tb/icache_tb_pkg.sv tb/icache_tb_apb_master.sv tb/icache_tb_axi_slave.sv \
-	$(addprefix tests/lockstep/,icache_sram_monitor.sv icache_sram_bind.sv lockstep_core.sv lockstep_cases.sv lockstep_tb.sv)
+	$(addprefix tests/lockstep/,icache_sram_monitor.sv icache_sram_bind.sv lockstep_core.sv lockstep_cases.sv lockstep_memo.sv lockstep_tb.sv)
 LOCKSTEP_TB_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-LOCKSTEP_BAD := memo_keeps_on_refill_write memo_hit_ignores_valid byte7_parity_stuck
+LOCKSTEP_BAD := memo_keeps_on_refill_write memo_hit_ignores_valid byte7_parity_stuck memo_kept_line_unused
 
 LOCKSTEP_JOBS ?= 4
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -49,7 +49,9 @@ lockstep: $(LOCKSTEP_STEP)/applied $(LP_SOURCE)/applied $(LOCKSTEP_BENCH) script
 lockstep-short: $(LOCKSTEP_STEP)/applied $(LP_SOURCE)/applied $(LOCKSTEP_BENCH) scripts/lockstep.sh
 	$(call lockstep_seeds,$(LOCKSTEP)/short,$(LOCKSTEP_SHORT_SEEDS),$(LOCKSTEP_SHORT_CYCLES))
 
-# Each patch breaks a copy of the low-power RTL, and its run must end at a port mismatch
+# Each patch breaks a copy of the low-power RTL, and its run must end at a port mismatch, or
+# at a memo efficiency failure for a fault that changes only the SRAM enables. The memo
+# check is off for the port cases, so that they show what the port comparison finds.
 lockstep-bad: $(LOCKSTEP_STEP)/applied $(LP_SOURCE)/applied $(LOCKSTEP_BENCH) scripts/lockstep.sh \
 		$(addprefix tests/cases/lockstep/,$(addsuffix .patch,$(LOCKSTEP_BAD)))
 	rm -rf $(LOCKSTEP)/bad
@@ -58,12 +60,16 @@ lockstep-bad: $(LOCKSTEP_STEP)/applied $(LP_SOURCE)/applied $(LOCKSTEP_BENCH) sc
 		mkdir -p $$work && cp -r $(LP_SOURCE)/rtl $$work/ && patch -p1 -s -d $$work < tests/cases/lockstep/$$bad.patch || exit 1; \
 		printf '%s\n' +define+WAY_MEMO $(CELL_MODELS) $(LOCKSTEP_STEP_FILES) $(addprefix $$work/,$(RTL_FILES)) \
 			$(LOCKSTEP_BENCH) > $$work/lockstep.f; \
-		if $(call lockstep_run,lockstep_tb) $$work/run.log $$work/lockstep.f +seed=1 +cycles=$(LOCKSTEP_SHORT_CYCLES) \
+		case $$bad in \
+			memo_kept_line_unused) reason="memo efficiency"; check= ;; \
+			*) reason="port mismatch"; check=+no_memo_check ;; \
+		esac; \
+		if $(call lockstep_run,lockstep_tb) $$work/run.log $$work/lockstep.f +seed=1 +cycles=$(LOCKSTEP_SHORT_CYCLES) $$check \
 				> $$work/verdict.txt 2>&1; then \
 			echo "lockstep-bad: $$bad passed the lockstep"; exit 1; fi; \
-		grep -qx "LOCKSTEP FAIL: port mismatch" $$work/run.log || \
-			{ cat $$work/verdict.txt; echo "lockstep-bad: $$bad failed for another reason"; exit 1; }; \
-		echo "lockstep-bad: $$bad: $$(grep -m1 '^lockstep: port mismatch at cycle [0-9]* (' $$work/run.log)"; \
+		grep -qx "LOCKSTEP FAIL: $$reason" $$work/run.log || \
+			{ cat $$work/verdict.txt; echo "lockstep-bad: $$bad failed for another reason than $$reason"; exit 1; }; \
+		echo "lockstep-bad: $$bad: $$(grep -m1 "^lockstep: $$reason at cycle [0-9]* (" $$work/run.log)"; \
 	done
 
 # The bench's workload on each RTL with the SRAM monitor bound into its cache

@@ -41,7 +41,7 @@ case "$status $result" in
         echo "lockstep: $name: PASS in $seconds s ($summary)"
         ;;
     *)
-        grep -E '^lockstep: port mismatch|never reached|not reached|^LOCKSTEP|^BENCH|ERROR|FATAL' "$log" | head -20 || true
+        grep -E '^lockstep: port mismatch|^lockstep: memo efficiency|never reached|not reached|^LOCKSTEP|^BENCH|ERROR|FATAL' "$log" | head -20 || true
         echo "lockstep: $name: FAIL: exit status $status, ${result:-no result line} after $seconds s, log in $log"
         exit 1
         ;;

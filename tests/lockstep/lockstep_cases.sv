@@ -44,6 +44,9 @@ module lockstep_cases (
     declare("memo read behind tag parity error");
     declare("memo reads");
     declare("memo reads that missed");
+    declare("memo read on a kept memo");
+    declare("memo read on a memo kept over fetch_req low");
+    declare("fetch_req drops in mid-line");
     declare("parity error data");
     declare("parity error predecode");
     declare("parity error tag");

@@ -164,6 +164,7 @@ module lockstep_tb;
   );
 
   lockstep_cases u_cases (.clk(clk));
+  lockstep_memo u_memo (.clk(clk));
 
   // Run settings
   int           seed = 1;
@@ -239,6 +240,10 @@ module lockstep_tb;
     failed = 1;
     $display("lockstep: port mismatch at cycle %0d (%t): %s stepping %0h, low-power %0h", cycle, $time, port,
              step_value, lp_value);
+    show_history();
+  endfunction
+
+  function automatic void show_history();
     $display("lockstep: low-power copy over the last %0d cycles:", history.size());
     foreach (history[i])
       $display("  %s", history[i]);
@@ -844,6 +849,39 @@ module lockstep_tb;
     wait_axi_idle();
   endtask
 
+  // Straight code with fetch_req low for 2 to 5 cycles after a hit in groups 1 to 4 of each
+  // odd line. The next read is in the line of the last hit, so it must use the memo that
+  // the cycles without a hit kept.
+  task automatic kept_memo_drops();
+    warm_straight();
+    fork
+      begin
+        jump(STRAIGHT);
+        wait_pc(PARK, 2);
+      end
+      for (int drop = 0; drop < STRAIGHT_LINES / 2; drop++) begin
+        logic [31:3] group;
+        int waited;
+        group = {STRAIGHT[31:6] + 26'(2 * drop + 1), 3'(1 + drop % 4)};
+        waited = 0;
+        do begin
+          @(negedge clk);
+          waited++;
+        end while (!(|u_lp.u_tag.lookup_hit && u_lp.a_address[31:3] == group) && waited < 2000);
+        if (waited >= 2000) begin
+          $display("lockstep: no hit in group %0d of line %08h at cycle %0d", group[5:3], {group[31:6], 6'h0}, cycle);
+          timeouts++;
+          break;
+        end
+        u_core.fetch_hold = 2 + drop / 2;
+        if (trace)
+          $display("cycle %0d: fetch_req drop of %0d cycles", cycle, u_core.fetch_hold);
+        u_cases.count("fetch_req drops in mid-line");
+      end
+    join
+    wait_axi_idle();
+  endtask
+
   task automatic directed_block();
     quiet();
     warm_straight();
@@ -877,6 +915,9 @@ module lockstep_tb;
     for (int variant = 0; variant < 8; variant++)
       victim_fill_case(variant % 4, variant < 4, variant % 3);
 
+    // Memos kept over a dropped fetch_req
+    kept_memo_drops();
+
     // Each byte lane with an upset data bit
     lane_upsets();
   endtask
@@ -887,10 +928,16 @@ module lockstep_tb;
     $display("lockstep: seed %0d, %0d cycles, %0d port samples, %0d instructions retired, %0d redirects, %0d mispredicts, %0d trainings, %0d faults, %0d AXI bursts",
              seed, cycle, compared, u_core.retired, u_core.redirects, u_core.mispredicts, u_core.trainings,
              u_core.faults, u_axi.ar_count);
+    $display("lockstep: memo check%s: %0d reads, %0d memo reads, %0d of them on a kept memo", u_memo.checking ? "" : " off",
+             u_memo.reads, u_memo.memo_reads, u_memo.kept_reads);
     missing = u_cases.report();
     sram_table();
     if (failed) begin
       $display("LOCKSTEP FAIL: port mismatch");
+      $fatal(1);
+    end
+    if (u_memo.differed) begin
+      $display("LOCKSTEP FAIL: memo efficiency");
       $fatal(1);
     end
     if (scan_fault != "") begin
