@@ -210,7 +210,7 @@ and the layout platform through `FLOW_HOME`.
 | `make check-spare-layouts` | the floorplan check and the scan shift on the spare and fix layouts, with the spare flops held to their ties (`make check-spare-bad` shows both failing on a spare flop on a clock leaf) |
 | `make drc-extra` | the kit's extra DRC rule sets on the 110 MHz GDS, in a drc-only run of their own (about five hours, run record 009) |
 | `make lp` | the low-power stepping: the patched copy (`make lp-source`), its synthesis, the whole flow on the release 1.0 floorplan and the spare stage (`flow/lp.mk`); `make equiv-lp` proves it, `make check-lp-layout` runs the own layout checks on it, `make lp-margin-study` pairs its stages' slack with sign-off's, `make lp-spare-handoff` writes *Spare flop connection of the low-power stepping* |
-| `make lockstep` | the lockstep of the fix revision's RTL and the low-power RTL, eight seeds (`make lockstep-short` for CI, `make lockstep-bad` on three broken copies, `make lockstep-workload` for the SRAM enables on the testbench's workload) |
+| `make lockstep` | the lockstep of the fix revision's RTL and the low-power RTL, eight seeds (`make lockstep-short` for CI, `make lockstep-bad` on four broken copies, `make lockstep-workload` for the SRAM enables on the testbench's workload) |
 | `make power-breakdown` | sign-off's workload power of the base, fix and low-power revisions by group (`make check-power-breakdown-bad` shows it failing on a listing without a tag SRAM) |
 | `make model` | the two Murphi models of the refill protocol and the fetch pipeline, with the way memo (outside CI); `make model-bad` runs three broken memos |
 
