@@ -273,17 +273,17 @@ found the three faults below, numbered P1 to P3.
      - A read of 0x1010 hits way 1 in cycle 1 and sets the memo while a redirect to 0x2000 (way 3) clears it in the same cycle. In cycle 2 the sequential read of 0x2008 finds a valid memo and reads way 1 of set 0. The same edge comes when group 7 hits as group 0 of the next line issues, when INVALIDATE lands, and when a fill's first write takes the cycle after a read of the victim way.
      - high
      - A clear wins over a set in the same cycle, and the memo keeps its line address, which the next read's address must match before the memo opens one way.
-     - Lockstep runs with a redirect, align restart, BTIC hit, INVALIDATE, CTRL write and fill write in the cycle after a hit, and straight code leaving lines at group 7 into neighbours held in other ways; the fetch pipeline model at that edge
+     - Lockstep runs with a redirect, align restart, BTIC hit, INVALIDATE, CTRL write and fill write in the cycle after a hit, and straight code leaving lines at group 7 into neighbours held in other ways (``make lockstep``); the fetch pipeline model, which catches a memo without its line compare (``make model-bad``); run record "Low-power stepping"
      - fixed in the low-power stepping
    * - P2
      - A memo read of 0x2150 (way 1) issues in cycle t, and INVALIDATE or CACHE_EN = 0 takes effect at the end of t. The stepping's compare in t + 1 sees the valid bits cleared and misses, sending AR for 0x2140, while the memo read would deliver the old word. Clearing the memo protects only later reads.
      - high
      - A memo read's stage-A hit is the memo way ANDed with that way's valid bit and CACHE_EN, as the compare does. The model checks the stage-A hit of every memo read against the compare's.
-     - Lockstep run sweeping INVALIDATE and CTRL writes over 16 delays in a sequential run, comparing AR and the instructions; the fetch pipeline model's invariant
+     - Lockstep run sweeping INVALIDATE and CTRL writes over 16 delays in a sequential run, comparing AR and the instructions, which fails on a memo hit without the valid bit (``make lockstep-bad``); the fetch pipeline model's invariant; run record "Low-power stepping"
      - fixed in the low-power stepping
    * - P3
      - Setting the memo only on good tag parity in stage A puts the tag SRAM, the 21-bit parity tree, the compare and the memo logic in one cycle, with up to 1.8 mm from the tag pair to the centre, about 8.7 ns against 8.696.
      - medium
      - The memo is set from the stage-A hit alone and cleared by a tag parity error in stage S, whose restart drops the memo read issued behind it. The idle tag SRAMs of a memo read raise no parity error of their own.
-     - Placed and signed-off timing at 8.696 ns with the memo register's worst path; a lockstep case with tag parity errors
+     - Placed and signed-off timing at 8.696 ns with the memo register's worst path (+0.402 ns at sign-off, ``memo_shut``); a lockstep case with tag parity errors; run record "Low-power stepping"
      - fixed in the low-power stepping
