@@ -46,10 +46,12 @@ revision with `--release` (run record 015, figures in `runs/signoff.csv`).
   tag SRAM. The `frozen` check holds the fix revision's pins, pin order and outline.
 * A lockstep simulation runs the fix revision's RTL and the low-power RTL on the same
   random traffic and compares every output port every cycle (*Lockstep of the low-power
-  stepping*). It found no difference in eight seeds of 2 million cycles, and it fails on
-  a memo that a refill write does not clear, on a memo hit without the valid bit, and on
-  the testbench's surviving mutant (`make lockstep-bad`). The fetch pipeline model gained
-  the memo and checks that every memo read hits as the tag compare would.
+  stepping*). It found no difference in eight seeds of 2 million cycles. A scoreboard in
+  it also predicts which reads must use one way and checks the SRAM enables. It fails on
+  a memo that a refill write does not clear, a memo hit without the valid bit, the
+  testbench's surviving mutant and a memo that ignores its kept line, which only the
+  enables show (`make lockstep-bad`). The fetch pipeline model gained the memo and checks
+  that every memo read hits as the tag compare would.
 * The low-power stepping's layout stages read wire capacitance as sign-off does (1.12 at
   the slow corner, 0.88 at the fast one). Its final stage reads within 27 ps of sign-off
   on the 20 endpoints nearest the worst (`make lp-margin-study`). The frozen flow keeps
