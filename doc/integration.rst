@@ -68,7 +68,8 @@ would hide a miss at the chip level, where hold at the fast corner is only a few
 ps. It may read up to 0.05 ns less, because it keeps one margin table per port for all
 the registers behind it and lumps the port's wire into one pin load. On the final
 layout the view read between 0.029 ns less and 0.002 ns more slack than the block
-(``redir_branch_valid``, hold, slow corner). The 22 reset, scan and test ports have only
+(``redir_branch_valid``, hold, slow corner), and on the low-power stepping's between
+0.041 ns less (the same port) and 0.003 ns more. The 22 reset, scan and test ports have only
 ``set_max_delay`` bounds, which a Liberty view cannot carry, and are left out of that
 comparison.
 
@@ -83,8 +84,8 @@ chip floorplan is the same for both steppings. Each revision gets the same set o
 in its own folder, with views under ``6_final_views/`` and, for the 115 MHz grade, an SDC
 whose core clock runs at 8.696 ns.
 
-The slack in the table comes from the sign-off runs of release 1.2 (run record "Release
-1.2").
+The slack in the table comes from the sign-off runs of release 1.3 (run record "Release
+1.3 sign-off").
 
 =========== ========== =================================== ============== ==============
 revision    ``clk``    database                            setup, slow    hold, fast
@@ -117,7 +118,7 @@ the abstract do not change. Ports and registers behave as before, except for a p
 error that meets a waiting refetch (*Instruction cache interface*, corner cases). Its
 views are in ``build/icache/fix/``, and its timing at 9.09 ns is in ``make reports``
 (``signoff-fix-909``). The sign-off figures of every revision are in run record "Release
-1.2", and the open items in the README, section Release 1.2.
+1.3 sign-off", and the open items in the README, section Release 1.3.
 
 Low-power stepping
 ------------------
