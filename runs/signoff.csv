@@ -44,6 +44,21 @@ icache-fix,setup_slack_ns,0.310437
 icache-fix,synth_cells,27104
 icache-fix,timed_endpoints,21512
 icache-fix,wire_length_um,3.41825e+06
+icache-lp,bench_hit_ipc_x100,195
+icache-lp,bench_hit_latency_cycles,4
+icache-lp,cell_area_um2,625652
+icache-lp,core_area_um2,3.27842e+06
+icache-lp,die_area_um2,3.3856e+06
+icache-lp,excepted_endpoints,1932
+icache-lp,exceptions,18
+icache-lp,hold_slack_ns,0.072055
+icache-lp,max_delays_ns,48.696
+icache-lp,period_ns,8.696
+icache-lp,power_mw,37.9955
+icache-lp,setup_slack_ns,0.402467
+icache-lp,synth_cells,27263
+icache-lp,timed_endpoints,21746
+icache-lp,wire_length_um,3.40547e+06
 icache-spare,bench_hit_ipc_x100,195
 icache-spare,bench_hit_latency_cycles,4
 icache-spare,cell_area_um2,619730

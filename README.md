@@ -25,24 +25,30 @@ microarchitecture*, *Peripheral units of the instruction cache* and *Protocol mo
 
 ## Release 1.3
 
-Release 1.3 is commit @@COMMIT@@. It adds the low-power stepping, `icache-lp`: the fix
+Release 1.3 is commit 27be31f. It adds the low-power stepping, `icache-lp`: the fix
 revision's RTL with a same-line way memo, built through the whole flow on the release
 1.0 floorplan, given spare cells by the rule of the spare revision, and signed off at
-115 MHz as a drop-in for the fix revision. The RTL, scripts and layouts of releases 1.0
-to 1.2 are unchanged. Every figure below comes from `make signoff` on a clean checkout
-of that commit with `SIGNOFF_FLAGS=--record` (@@RECORD_TIME@@), followed by a run of each
-revision with `--release` (run record 015, figures in `runs/signoff.csv`).
+115 MHz as a drop-in for the fix revision. The RTL of releases 1.0 to 1.2 is unchanged,
+and the layout scripts, which the low-power stepping extends, still give their DEFs byte
+for byte. Every figure below comes from `make signoff` on a clean checkout of that commit
+with `SIGNOFF_FLAGS=--record` (70 min 56 s), followed by a run of each revision with
+`--release` (run record 015, figures in `runs/signoff.csv`). Later commits change only
+documents and records.
 
 | revision | what it is | `make signoff --record` | `--release` |
 |---|---|---|---|
-@@VERDICTS@@
+| icache-base | 110 MHz, from the RTL of release 1.0 | SIGNOFF PASS | SIGNOFF PASS |
+| icache-eco | 115 MHz clock raise on the 110 MHz database, no cell changed | SIGNOFF OPEN on `frozen` (`tool:` row) | SIGNOFF FAIL on `frozen` alone (no open item allowed) |
+| icache-spare | 110 MHz database with 107 clusters of spare cells, same function | SIGNOFF PASS | SIGNOFF PASS |
+| icache-fix | the stepping: the parity fix on a spare OR gate, metal only, 115 MHz | SIGNOFF PASS | SIGNOFF PASS |
+| icache-lp | the low-power stepping: the stepping's RTL with the way memo, new layout with 96 spare clusters, 115 MHz | SIGNOFF PASS | SIGNOFF PASS |
 
 * The **low-power stepping** reads only the memo's way on a sequential read in the line
   of the last stage-A hit, with neither tag SRAM (*Instruction cache specification*,
   section Low-power stepping, and design review items P1 to P3). Its workload power at
-  115 MHz is @@LP_POWER@@ mW against the fix revision's @@FIX_POWER@@ mW, @@DROP@@ less,
+  115 MHz is 38.00 mW against the fix revision's 58.68 mW, 35.2% less,
   where the goal was at least 15% (at most 49.87 mW). The SRAMs fell from 37.64 to 17.80
-  mW. Its worst setup slack at 8.696 ns is @@LP_SETUP@@ ns, on the memo's own path from the
+  mW. Its worst setup slack at 8.696 ns is +0.402 ns, on the memo's own path from the
   tag SRAM. The `frozen` check holds the fix revision's pins, pin order and outline.
 * A lockstep simulation runs the fix revision's RTL and the low-power RTL on the same
   random traffic and compares every output port every cycle (*Lockstep of the low-power
@@ -66,21 +72,86 @@ record 015).
 
 | target | limit | measured | run |
 |---|---|---|---|
-@@TARGETS@@
+| core clock, setup at the slow corner with 5% OCV | 110 MHz (9.09 ns) | +0.709 ns (base), +0.705 ns (spare) | sign-off, run record 015 |
+| core clock of the steppings | 115 MHz (8.696 ns) | +0.310 ns (fix), +0.402 ns (low-power), +0.315 ns (clock raise, 0 cells changed) | sign-off, run record 015 |
+| hold, fast corner | 0 ns | +0.026 ns (base, clock raise), +0.027 ns (spare, fix), +0.072 ns (low-power) | sign-off, run record 015 |
+| hit latency, request to instruction port | 5 cycles at most | 4 cycles (every revision) | sign-off `bench`, run record 015 |
+| sustained hit throughput | at least 190 per 100 cycles | 195 (every revision) | sign-off `bench`, run record 015 |
+| workload power of the low-power stepping at 115 MHz | at most 49.87 mW (15% below the stepping's 58.68 mW) | 38.00 mW, 35.2% below | sign-off `power` and `goals`, run record 015 |
+| utilization, scan-inserted cells and SRAMs over the core | 52% | 51.7% placed (base), 52.0% (low-power); 53.1% and 53.3% with the spares | own floorplan check, run records 013 and 014 |
+| outline | 4:1, die area at most 3,385,600 um2 | 3,680 x 920 um, every revision | sign-off `goals`, run record 015 |
+| clock skew along the strip | 0.6 ns at most | 0.260 ns slow, 0.137 ns fast (base); 0.245 and 0.125 ns (low-power) | own skew script, run records 013 and 014 |
+| port registers from the mean arrival | 0.4 ns at most (own budget) | 0.199 ns slow, 0.089 ns fast (base); 0.192 and 0.083 ns (low-power) | own skew script, run records 013 and 014 |
+| static IR drop per rail | 3% | 0.27% (3.29 mV) at 110 MHz; 0.29% (3.44 mV) for the fix and 0.20% (2.35 mV) for the low-power stepping at 115 MHz | sign-off `ir`, run record 015 |
+| power, workload at the typical corner | none | 56.15 mW (base), 56.18 mW (spare) at 110 MHz; 58.68 mW (fix) and 38.00 mW (low-power) at 115 MHz | sign-off `power`, run record 015 |
+| size | about 29,000 cells | 27,350 cells synthesized (27,263 low-power), 35,278 after scan, clock tree and repair, 37,097 with the spares (37,597 low-power) | sign-off `size`, run records 005 and 015 |
+| routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met, 0 router markers; the fix's wiring on Metal1 to Metal3 | own top-metal check and sign-off `frozen`, run records 013 and 014 |
+| LVS and DRC | clean, no waiver | LVS passed; DRC main deck 0 markers (every revision); on the release 1.0 GDS five extra sets 0 markers, the latch-up set unfinished | sign-off `lvs`, `drc`, run records 009 and 015 |
+| mutants caught | 85% of all, 70% in control | 29 of 30, 20 of 20 (base, spare, fix); 29 of 30, 19 of 20 (low-power) | sign-off `mutants`, run record 015 |
+| coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off `coverage`, run record 015 |
 
 Open items and known limits:
 
-@@OPEN@@
+* `icache-eco:frozen` (`tool:` row in `signoff/pending`), as in every release. It was
+  tried again with signoff 1.6d and still gives "frozen.start is the final layout
+  itself".
+* The extra DRC rule sets are not part of sign-off, and the latch-up set has not run to
+  its end on any layout of this block (run records 006 and 009). They have not run on the
+  spare, fix or low-power layouts.
+* The spare cells pass 3% of the instances in the spare revision (5.2% with tie cells,
+  3.9% without), for the reasons that the specification gives. The low-power stepping
+  carries 1,632 (4.3% with tie cells, 3.3% without).
+* The spare stage let the router move the wiring of 427 neighbouring nets, 24 clock nets
+  among them, while it routed the tie nets of the spare revision (run record 011).
+* The metal-only stage has been run on one patch of one gate, on the spare revision. It
+  has not run on the low-power stepping. A patch of several gates, a gate that the
+  spares lack (`nor2b`, `nand2b`) or a new register stops it, and a spare flop in use has
+  not been tried.
+* The mutant that holds bit 7 of the data byte parity errors at 0 survives the testbench
+  in every revision, because no port can make a parity error in bytes 1 to 7 and the
+  testbench may not reach inside the design (`tb/README.rst`, Limits of the checks). The
+  lockstep, which may, fails on it in the low-power RTL. In the low-power stepping a
+  second mutant survives the testbench, the memo's line compare held at 0 on a kept
+  memo, which changes only SRAM enables; the lockstep's memo check fails on it
+  (`make lockstep-bad`).
+* The low-power stepping clears the memo on a refill write to the set of its last line
+  even when the memo is no longer valid, which loses about one memo set in a hundred on
+  the lockstep's random traffic and never changes a port. The lockstep cannot see its
+  `scan_en` clear at the ports, and it pulses `scan_en` only with fetch, refill and the
+  BTIC idle, because `scan_en` in mission mode reads stale SRAM outputs, which differ
+  between the steppings (*Lockstep of the low-power stepping*).
+* The fetch pipeline model has one set and two groups per line, and leaves out the BTIC
+  hit, align restart and `scan_en` clears of the memo. It did not catch a memo where a
+  set wins over a clear (*Protocol models*).
+* The fix revision's search for its change (`flow/eco_patch.py`) handles a change that
+  one net of the routed netlist can take. A change that needs a copied cone or a new
+  register stops it with a message.
+* The frozen flow's stages read setup up to 0.58 ns optimistic on some paths against
+  sign-off, for the capacitance factor that the low-power flow now takes in
+  (*Instruction cache specification*, section Setup repair margins). Its margins stay, so
+  that release 1.0 still rebuilds. `make reports` and the Liberty views read each flow's
+  nominal SPEF.
+* `make signoff` runs the five sign-offs side by side. While their DRC runs overlapped,
+  about 1 GB of the build machine's 47 GB stayed free (run record 015), so a smaller
+  machine must run them in turn.
+* The known limitations of the design are listed in *Instruction cache specification*,
+  section Known limitations.
+
+The hand-off views are under `build/icache/` (110 MHz), `build/icache/eco/` (115 MHz
+clock raise), `build/icache/fix/` (the stepping) and `build/icache/lp/spare/` (the
+low-power stepping), as *Integration notes*, section Hand-off views, lists, and the spare
+revision's layout under `build/icache/spare/`. The timing, clock latency and IR reports
+are written by `make reports` to `build/icache/reports/signoff-REVISION/`, the fix and
+low-power steppings also at 9.09 ns (`signoff-fix-909`, `signoff-lp-909`). The ECO
+scripts and both patches are described in `eco/README.rst`.
 
 ### Release 1.2
 
 Release 1.2 is commit 120d192. It adds the spare revision and replaces release 1.1's fix
 revision with the next stepping, wired from spares in metal only and signed off at 115
-MHz. The RTL, scripts and 110 MHz layout of release 1.0 are unchanged. Every figure below
-comes from `make signoff` on a clean checkout of that commit with `SIGNOFF_FLAGS=--record`
-(49 min 35 s), followed by a run of each revision with `--release` (run record 013,
-figures in `runs/signoff.csv`). Later commits change only documents and records, and add
-the picture of the spares below with its script.
+MHz. The RTL, scripts and 110 MHz layout of release 1.0 were unchanged. Its figures came
+from `make signoff` on a clean checkout of that commit with `SIGNOFF_FLAGS=--record` (49
+min 35 s), followed by a run of each revision with `--release` (run record 013).
 
 | revision | what it is | `make signoff --record` | `--release` |
 |---|---|---|---|
@@ -102,80 +173,10 @@ the picture of the spares below with its script.
   nets were routed on Metal1 to Metal3 with every other net held. The `frozen` check holds
   the spare revision's base layers and the masks from Via3 up. Run 6 of the testbench has
   the new case, which fails on the frozen RTL (`make fix-test-frozen`).
-* The ECO revisions are timed on sign-off's parasitics of their start database
-  (`make eco-timing`). Release 1.1's stage read the path through its gate 0.34 ns
-  optimistic, because sign-off scales the nominal extraction's capacitance by 1.12 at
-  the slow corner. The path through the spare now reads +0.341 ns in the ECO timing
-  and +0.3425 ns at sign-off (run record 012).
-* The **115 MHz clock raise (icache-eco) is not signed off**, as in release 1.0: the base
-  already meets 8.696 ns, so its ECO round changes no cell, and the `frozen` check
-  refuses a final layout equal to its start. That item is the one `tool:` row of
-  `signoff/pending`. The 115 MHz grade ships as the fix revision.
-* The kit's extra DRC rule sets are left out of sign-off (`[decks] extra_rules = false`).
-  They ran once on the release 1.0 GDS (run record 009), and the latch-up set (LU.c,
-  LU.c1) had not finished after 300 minutes.
+
+Its figures and open items are in run record 013.
 
 ![Spare cells of the fix revision: SRAMs grey, logic blue, the 107 clusters red, the spare that the fix uses in the green square (make runs/icache_spares.png)](runs/icache_spares.png)
-
-Release 1.0's commit 1d6dfd9 still rebuilds its DEF byte for byte, and release 1.1's
-commit 3c719f2 its fix revision's DEF (run record 013). The outline is 3,680 x 920 um (die
-area 3,385,600 um2), with a core of 3,659.52 x 895.86 um.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 110 MHz (9.09 ns) | +0.709 ns (base), +0.705 ns (spare) | sign-off, run record 013 |
-| core clock of the next stepping | 115 MHz (8.696 ns) | +0.310 ns (fix), +0.315 ns (clock raise, 0 cells changed) | sign-off, run record 013 |
-| hold, fast corner | 0 ns | +0.026 ns (base, clock raise), +0.027 ns (spare, fix) | sign-off, run record 013 |
-| hit latency, request to instruction port | 5 cycles at most | 4 cycles | sign-off `bench`, run record 013 |
-| sustained hit throughput | at least 190 per 100 cycles | 195 | sign-off `bench`, run record 013 |
-| utilization, scan-inserted cells and SRAMs over the core | 52% | 51.7% placed; 53.1% with the spares | own floorplan check, run record 013 |
-| outline | 4:1, die area at most 3,385,600 um2 | 3,680 x 920 um | sign-off `goals`, run record 013 |
-| clock skew along the strip | 0.6 ns at most | 0.260 ns slow, 0.137 ns fast | own skew script, run record 013 |
-| port registers from the mean arrival | 0.4 ns at most (own budget) | 0.199 ns slow, 0.089 ns fast | own skew script, run record 013 |
-| static IR drop per rail | 3% | 0.27% (3.29 mV) at 110 MHz, 0.29% (3.44 mV) for the fix at 115 MHz | sign-off `ir`, run record 013 |
-| power, workload at the typical corner | none | 56.15 mW (base), 56.18 mW (spare) at 110 MHz; 58.68 mW (fix) at 115 MHz | sign-off `power`, run record 013 |
-| size | about 29,000 cells | 27,350 cells synthesized, 35,278 after scan, clock tree and repair, 37,097 with the spares | sign-off `size`, run records 005 and 013 |
-| routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | met, 0 router markers; the fix's wiring on Metal1 to Metal3 | own top-metal check and sign-off `frozen`, run record 013 |
-| LVS and DRC | clean, no waiver | LVS passed; DRC main deck 0 markers (every revision); on the release 1.0 GDS five extra sets 0 markers, the latch-up set unfinished | sign-off `lvs`, `drc`, run records 009 and 013 |
-| mutants caught | 85% of all, 70% in control | 29 of 30, 20 of 20 (each revision) | sign-off `mutants`, run record 013 |
-| coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off `coverage`, run record 013 |
-
-Open items and known limits:
-
-* `icache-eco:frozen` (`tool:` row in `signoff/pending`), as above.
-* The extra DRC rule sets are not part of sign-off, and the latch-up set has not run to
-  its end on any layout of this block (run records 006 and 009). They have not run on the
-  spare or fix layouts.
-* The spare cells pass 3% of the instances (5.2% with tie cells, 3.9% without), for the
-  reasons that the specification gives, and add 23,685 um2 (4.0%) of cell area.
-* The spare stage let the router move the wiring of 427 neighbouring nets, 24 clock nets
-  among them, while it routed the tie nets. No cell moved and timing is unchanged, and the
-  revision is a new base layer set anyway (run record 011).
-* The metal-only stage has been run on one patch of one gate. A patch of several gates,
-  a gate that the spares lack (`nor2b`, `nand2b`) or a new register stops it. A spare
-  flop in use has not been tried (*Spare flop connection* lists where each can be
-  clocked and scanned).
-* The mutant that holds bit 7 of the data byte parity errors at 0 survives in every
-  revision, because no port can make a parity error in bytes 1 to 7 and the testbench
-  may not reach inside the design. This and the other limits of the testbench are in
-  `tb/README.rst`, Limits of the checks (the fix revision's copy adds two on its new
-  case).
-* The fix revision's search for its change (`flow/eco_patch.py`) handles a change that
-  one net of the routed netlist can take. A change that needs a copied cone or a new
-  register stops it with a message.
-* The frozen flow's stages read setup up to 0.58 ns optimistic on some paths against
-  sign-off, for the same capacitance factor (*Instruction cache specification*, section
-  Setup repair margins). Its margins stay, so that release 1.0 still rebuilds.
-* The known limitations of the design are listed in *Instruction cache specification*,
-  section Known limitations.
-
-The hand-off views are under `build/icache/` (110 MHz), `build/icache/eco/` (115 MHz
-clock raise) and `build/icache/fix/` (the stepping), as *Integration notes*, section
-Hand-off views, lists, and the spare revision's layout under `build/icache/spare/`. The
-timing, clock latency and IR reports of the base, clock-raise and fix revisions are
-written by `make reports` to `build/icache/reports/signoff-REVISION/`, the fix revision
-also at 9.09 ns (`signoff-fix-909`). The ECO scripts and the fix's patch are described
-in `eco/README.rst`.
 
 ### Release 1.1
 
