@@ -209,3 +209,12 @@ it is committed as written.
      - 0
      - 0 (main deck), 0 router markers
      - 0.583
+   * - 015 release 1.3, whole sign-off of five revisions
+     - 48 entries, 9.09 and 8.696 ns, spare, fix, low-power
+     - sign-off, SIGNOFF PASS (base, spare, fix, lp), OPEN (eco, frozen)
+     - +0.709 / +0.315 / +0.705 / +0.310 / +0.402 (sign-off)
+     - 0
+     - +0.026 / +0.026 / +0.027 / +0.027 / +0.072 (sign-off, fast)
+     - 0
+     - 0 (main deck; extra sets left out)
+     - 0.574 / 0.574 / 0.598 / 0.598 / 0.583
