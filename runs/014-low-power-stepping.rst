@@ -11,11 +11,13 @@ come from the layout of commit ccad2ed and its sign-off run
 Function
 --------
 
-The twelve testbench runs, coverage and mutants passed on the patched RTL in a
-function-only sign-off run, with hit throughput and latency unchanged (195 instructions
-per 100 cycles, 4 cycles). Coverage was 100% of lines and branches. The mutant run left
-the one survivor of every revision, ``byte_error[7]`` held at 0, which no port of the
-testbench can reach.
+The twelve testbench runs, coverage and mutants passed on the patched RTL, with hit
+throughput and latency unchanged (195 instructions per 100 cycles, 4 cycles). Coverage
+was 100% of lines and branches. On the first RTL the mutant run left the one survivor of
+every revision, ``byte_error[7]`` held at 0, which no port of the testbench can reach.
+On the second it also left ``next_address[31:6] == memo_line`` held at 0 in
+``line_match`` (29 of 30 caught, 19 of 20 in control), which loses memo reads after a
+cycle with no stage-A hit and changes only SRAM enables.
 
 The lockstep (``make lockstep``, eight seeds of 2 million cycles, 113 to 147 s on four
 cores) ran both RTLs on the same traffic and found every port equal in every cycle.
@@ -26,14 +28,17 @@ left at group 7 into a neighbour held in another way, 4,656 memo reads met by IN
 and 5,536 by CACHE_EN low, and 1,753 memo reads dropped behind a tag parity error (counts
 of the first version of the bench, before the SRAM upsets and ``scan_en`` pulses were
 added, *Lockstep of the low-power stepping*). The broken copies of
-``make lockstep-bad`` each ended at a port mismatch::
+``make lockstep-bad`` each ended at a port mismatch, or for the last at the bench's
+memo scoreboard, which predicts the SRAM enables of every read::
 
     lockstep-bad: memo_keeps_on_refill_write: lockstep: port mismatch at cycle 68809 (625475.0 ns): axi_arvalid stepping 1, low-power 0
     lockstep-bad: memo_hit_ignores_valid: lockstep: port mismatch at cycle 6090 (55359.0 ns): axi_arvalid stepping 1, low-power 0
     lockstep-bad: byte7_parity_stuck: lockstep: port mismatch at cycle 16358 (148695.0 ns): instr_valid stepping 0, low-power 3
+    lockstep-bad: memo_kept_line_unused: lockstep: memo efficiency at cycle 260 (2369.0 ns): read of 80005110, predicted data 0010 predecode 0010 tag 00 (memo way 1), seen data 1111 predecode 1111 tag 11
 
-The third is the testbench's surviving mutant, which the lockstep finds through a bit
-upset in byte 7 of a stored word. The fetch pipeline model with the memo (``make model``)
+The last two are the surviving mutants. The lockstep finds the first through a bit
+upset in byte 7 of a stored word, and the second through the enables of a read after
+``fetch_req`` was dropped in mid-line. The fetch pipeline model with the memo (``make model``)
 explored 367,122 states with no violation, and ``make model-bad`` caught a memo kept
 over an array write (21 steps), a memo hit without the valid bit (19) and a memo without
 its line compare (35). A variant in which a set wins over a clear was not caught by the
