@@ -170,8 +170,24 @@ give. The tag SRAMs lost 68% of their power and the data and predecode SRAMs 51%
 clock network and registers lost 0.84 mW, mostly in the capture registers of the three
 idle ways. The static IR drop fell from 3.44 to 2.35 mV (0.20%).
 
-Not run
--------
+Extra DRC rule sets
+-------------------
 
-The kit's extra DRC rule sets were not run on this layout. Sign-off's main deck ran in
-full with 0 markers.
+``make drc-extra DRC_EXTRA_LAYOUT=build/icache/lp/spare`` ran the kit's extra rule sets on
+the low-power stepping's GDS, four at a time, after the release runs. The session ended
+29 minutes in, with these results from each set's log:
+
+=========================================== ============ ==========
+set                                         minutes      markers
+=========================================== ============ ==========
+extra 0, front end (NW, pSD, Cnt and more)  not finished unknown
+extra 1, latch-up LU.a                      16.2         0
+extra 2, latch-up LU.d                      13.3         0
+extra 3, latch-up LU.d1                     12.9         0
+extra 4, latch-up LU.c and LU.c1            not finished unknown
+extra 5, metal, metal fill and slots        7.8          0
+=========================================== ============ ==========
+
+The front-end set took 216 minutes on the release 1.0 GDS, and the LU.c set has never
+finished on any layout of this block (run record 009). Sign-off's main deck ran in full
+with 0 markers.

@@ -121,5 +121,6 @@ gave the same "frozen.start is the final layout itself".
 Not run
 -------
 
-The kit's extra DRC rule sets did not run on any layout of this release. The low-power
-stepping's metal-only stage has not run.
+The kit's extra DRC rule sets were not part of these runs. Four of them later found no
+marker on the low-power stepping's GDS, and the front-end and LU.c sets did not finish
+(run record 014). The low-power stepping's metal-only stage has not run.

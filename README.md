@@ -95,9 +95,10 @@ Open items and known limits:
 * `icache-eco:frozen` (`tool:` row in `signoff/pending`), as in every release. It was
   tried again with signoff 1.6d and still gives "frozen.start is the final layout
   itself".
-* The extra DRC rule sets are not part of sign-off, and the latch-up set has not run to
-  its end on any layout of this block (run records 006 and 009). They have not run on the
-  spare, fix or low-power layouts.
+* The extra DRC rule sets are not part of sign-off, and the latch-up set LU.c has not
+  run to its end on any layout of this block (run records 006 and 009). On the low-power
+  layout four sets found no marker and the front-end and LU.c sets did not finish (run
+  record 014). They have not run on the spare or fix layouts.
 * The spare cells pass 3% of the instances in the spare revision (5.2% with tie cells,
   3.9% without), for the reasons that the specification gives. The low-power stepping
   carries 1,632 (4.3% with tie cells, 3.3% without).
