@@ -174,8 +174,8 @@ Extra DRC rule sets
 -------------------
 
 ``make drc-extra DRC_EXTRA_LAYOUT=build/icache/lp/spare`` ran the kit's extra rule sets on
-the low-power stepping's GDS, four at a time, after the release runs. The session ended
-29 minutes in, with these results from each set's log:
+the low-power stepping's GDS, four at a time, after the release runs. These are the
+results in each set's log 29 minutes in, when the run was still going:
 
 =========================================== ============ ==========
 set                                         minutes      markers
