@@ -17,6 +17,8 @@ include flow/fix.mk
 include tools/fix.mk
 include flow/lp.mk
 include tools/lp.mk
+include flow/b64.mk
+include tools/b64.mk
 include flow/eco_timing.mk
 include flow/spare.mk
 include flow/pictures.mk

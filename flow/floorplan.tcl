@@ -27,9 +27,11 @@ wire_rules slow
 # tracks, so it is 21 sites (10.08 um) across and three rows (11.34 um) up, the least
 # that keeps rows and sites in step with the die origin. The north and east sides get
 # what is left of whole rows and sites. Core 3,659.52 x 895.86 um (237 rows) is
-# 3.28 mm2, so the planned 0.62 mm2 of cells and 1.12 mm2 of SRAMs give 53 %.
-set die_width 3680.0
-set die_height 920.0
+# 3.28 mm2, so the planned 0.62 mm2 of cells and 1.12 mm2 of SRAMs give 53 %. A
+# derivative on an outline of its own gives its die in DIE_WIDTH and DIE_HEIGHT (um); every
+# place below follows from the die.
+set die_width [expr {[info exists ::env(DIE_WIDTH)] ? double($::env(DIE_WIDTH)) : 3680.0}]
+set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? double($::env(DIE_HEIGHT)) : 920.0}]
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
@@ -237,6 +239,42 @@ foreach way {0 1 2 3} {
     $group addInst $inst
   }
   puts "floorplan: [llength $members] capture cells of way $way held along its SRAMs"
+}
+
+# BTIC word capture regions
+# With BTIC_CAPTURE_ROWS set, the BTIC's two word registers are held to that many rows
+# along the pin edge of their SRAM, the target word below the lower SRAM and the
+# instruction word above the upper one. Left free, they gathered with the parity trees
+# behind them at the inner corner of the pair, where the SRAM's pins escape and the
+# routes round the pair turn.
+if {[info exists ::env(BTIC_CAPTURE_ROWS)] && $::env(BTIC_CAPTURE_ROWS) > 0} {
+  set btic_depth [expr {round($::env(BTIC_CAPTURE_ROWS) * $row_height * $dbu)}]
+  foreach {kind sram} [list target $btic_lower instruction $btic_upper] {
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^u_btic\\.${kind}_word\\W" [$inst getName]]} {
+        lappend members $inst
+      }
+    }
+    if {[llength $members] != 64} {
+      error "expected 64 BTIC $kind word registers, found [llength $members]"
+    }
+    set box [$sram getBBox]
+    if {$kind eq "target"} {
+      set y2 [expr {[$box yMin] - round($halo * $dbu)}]
+      set y1 [expr {$y2 - $btic_depth}]
+    } else {
+      set y1 [expr {[$box yMax] + round($halo * $dbu)}]
+      set y2 [expr {$y1 + $btic_depth}]
+    }
+    set region [odb::dbRegion_create $block "btic_${kind}_capture"]
+    odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+    set group [odb::dbGroup_create $region "btic_${kind}_capture"]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    puts "floorplan: [llength $members] BTIC $kind word registers held along their SRAM"
+  }
 }
 
 # Pins

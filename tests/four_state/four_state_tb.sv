@@ -126,7 +126,9 @@ module four_state_tb;
       `KNOWN("clk", axi_arburst)
       `KNOWN("clk", axi_arcache)
       `KNOWN("clk", axi_arprot)
+`ifndef SCAN_STITCHED
       `KNOWN("clk", scan_out)
+`endif
       if (axi_arvalid === 1'b1)
         `KNOWN("clk", axi_araddr)
       if (instr_valid[0] === 1'b1) begin

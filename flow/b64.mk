@@ -1,0 +1,208 @@
+# Derivative icache-b64: the low-power stepping with 64 BTIC entries, through the whole flow
+# on an outline of its own. Make applies the fix's patch, the memo's and then the entry
+# count's to a copy of the RTL and testbench, and runs the stage scripts of release 1.0 on
+# that copy's netlist with the derivative's outline.
+
+B64 := $(BUILD)/b64
+B64_PATCH := eco/btic64.patch
+B64_DESIGN := eco/design-b64.json
+B64_SOURCE := $(B64)/src
+B64_RTL_FILES := $(addprefix $(B64_SOURCE)/,$(RTL_FILES))
+
+.PHONY: b64-source
+
+b64-source: $(B64_SOURCE)/applied
+
+$(B64)/source.digest: $(FIX_PATCH) $(LP_PATCH) $(B64_PATCH) $(RTL_FILES) $(FIX_BENCH_FILES) FORCE
+	$(call input_digest,$(FIX_PATCH) $(LP_PATCH) $(B64_PATCH) $(RTL_FILES) $(FIX_BENCH_FILES),patch -p1)
+
+$(B64_SOURCE)/applied: $(B64)/source.digest
+	rm -rf $(B64_SOURCE) && mkdir -p $(B64_SOURCE)
+	cp -r rtl tb $(B64_SOURCE)/
+	patch -p1 -s -d $(B64_SOURCE) < $(FIX_PATCH)
+	patch -p1 -s -d $(B64_SOURCE) < $(LP_PATCH)
+	patch -p1 -s -d $(B64_SOURCE) < $(B64_PATCH)
+	touch $@
+
+$(B64_RTL_FILES): $(B64_SOURCE)/applied ;
+
+# Layout
+# The derivative's outline, 4:1, sized for 52 % utilization as the specification's section
+# on the derivative counts it. The floorplan script re-spaces the SRAM rows, pairs, windows
+# and pins of release 1.0 to it. Repair is against 115 MHz with sign-off's wire capacitance,
+# as for the low-power stepping.
+B64_DIE_WIDTH := 3749.76
+B64_DIE_HEIGHT := 937.44
+B64_BTIC_CAPTURE_ROWS := 5
+B64_PERIOD := $(LP_PERIOD)
+B64_NETLIST := $(B64)/synth/$(DESIGN).v
+B64_LAYOUT_ENV := $(filter-out NETLIST=% RESULTS=% REPORTS=%,$(LP_LAYOUT_ENV)) \
+	NETLIST=$(B64_NETLIST) RESULTS=$(B64) REPORTS=$(B64)/reports \
+	DIE_WIDTH=$(B64_DIE_WIDTH) DIE_HEIGHT=$(B64_DIE_HEIGHT) BTIC_CAPTURE_ROWS=$(B64_BTIC_CAPTURE_ROWS)
+B64_FINISH_ENV := $(B64_LAYOUT_ENV) $(FINISH_SETTINGS)
+
+$(B64)/%: LAYOUT_ENV = $(B64_LAYOUT_ENV)
+$(B64)/%: FINISH_ENV = $(B64_FINISH_ENV)
+$(B64)/%: LAYOUT_LOGS = $(B64)/logs
+$(B64)/%: LAYOUT_REPORTS = $(B64)/reports
+
+.PHONY: b64-place b64-cts b64-layout b64-pictures
+
+b64-place: $(B64)/2_place.odb
+b64-cts: $(B64)/3_cts.odb
+b64-layout: $(B64)/6_final.gds $(B64)/6_final.v $(B64)/6_final.spef
+b64-pictures: $(B64)/2_place_layout.png $(B64)/6_final_layout.png
+
+B64_FLOORPLAN_INPUTS := $(B64_NETLIST) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS))
+B64_GLOBAL_PLACE_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(GLOBAL_PLACE_INPUTS))
+B64_PLACE_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(PLACE_INPUTS))
+B64_CTS_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(CTS_INPUTS))
+B64_ROUTE_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(ROUTE_INPUTS))
+B64_FINAL_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(FINAL_INPUTS))
+B64_GDS_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(GDS_INPUTS))
+
+$(B64)/1_floorplan.digest: $(B64_FLOORPLAN_INPUTS) FORCE
+	$(call input_digest,$(B64_FLOORPLAN_INPUTS))
+
+$(B64)/2_1_gpl.digest: $(B64_GLOBAL_PLACE_INPUTS) FORCE
+	$(call input_digest,$(B64_GLOBAL_PLACE_INPUTS))
+
+$(B64)/2_place.digest: $(B64_PLACE_INPUTS) FORCE
+	$(call input_digest,$(B64_PLACE_INPUTS))
+
+$(B64)/3_cts.digest: $(B64_CTS_INPUTS) FORCE
+	$(call input_digest,$(B64_CTS_INPUTS),$(FINISH_ENV))
+
+$(B64)/5_fill.digest: $(B64_ROUTE_INPUTS) FORCE
+	$(call input_digest,$(B64_ROUTE_INPUTS),$(FINISH_ENV))
+
+$(B64)/6_final.digest: $(B64_FINAL_INPUTS) FORCE
+	$(call input_digest,$(B64_FINAL_INPUTS),$(FINISH_ENV))
+
+$(B64)/6_final_gds.digest: $(B64_GDS_INPUTS) FORCE
+	$(call input_digest,$(B64_GDS_INPUTS),$(FINISH_ENV))
+
+$(B64)/1_floorplan.odb: $(B64)/1_floorplan.digest
+	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+
+$(B64)/2_1_gpl.odb: $(B64)/2_1_gpl.digest
+	$(call layout_stage,flow/global_place.tcl,2_1_gpl)
+
+$(B64)/2_place.odb: $(B64)/2_place.digest
+	$(call layout_stage,flow/place.tcl,2_place)
+	@cat $(B64)/reports/2_place_utilization.rpt
+	@head -2 $(B64)/reports/2_place_slack_115.rpt
+	@head -2 $(B64)/reports/2_place_slack_115_global_route.rpt
+
+$(B64)/1_floorplan.def: $(B64)/1_floorplan.odb ;
+$(B64)/2_1_gpl.def $(B64)/scan_chains.txt: $(B64)/2_1_gpl.odb ;
+$(B64)/2_place.def: $(B64)/2_place.odb ;
+
+$(B64)/3_cts.odb: $(B64)/3_cts.digest
+	rm -f $@ $(@:.odb=.def)
+	$(call finish_stage,flow/cts.tcl,3_cts)
+	@head -12 $(B64)/reports/3_cts.rpt
+
+$(B64)/5_fill.odb: $(B64)/5_fill.digest
+	rm -f $@ $(B64)/4_1_groute.odb $(B64)/4_route.odb
+	$(call finish_stage,flow/route.tcl,4_route)
+	@cat $(B64)/reports/4_route.rpt
+	@grep -E '^(clk period|worst slack)' $(B64)/reports/5_fill_slack.rpt
+
+$(B64)/6_final.odb: $(B64)/6_final.digest
+	rm -f $@
+	$(call finish_stage,flow/finish.tcl,6_final)
+
+$(B64)/3_cts.def: $(B64)/3_cts.odb ;
+$(B64)/4_route.odb $(B64)/4_1_groute.odb $(B64)/5_fill.def: $(B64)/5_fill.odb ;
+$(B64)/6_final.def $(B64)/6_final.v $(B64)/6_final.spef: $(B64)/6_final.odb ;
+
+$(B64)/6_final.gds: $(B64)/6_final_gds.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(B64)/6_final.def $@
+
+$(B64)/2_place_layout.png: $(B64)/2_place.def flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(B64)/2_place PICTURE_DEMAND=1 \
+		$(PICTURE_TOOL) flow/picture.tcl > $(B64)/logs/2_place_picture.log 2>&1
+	test -s $@ && test -s $(B64)/2_place_rudy.png
+
+$(B64)/6_final_layout.png: $(B64)/6_final.def flow/picture.tcl
+	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(B64)/6_final PICTURE_DEMAND=0 \
+		$(PICTURE_TOOL) flow/picture.tcl > $(B64)/logs/6_final_picture.log 2>&1
+	test -s $@
+
+# Timing gate before the outline is fixed: every endpoint's setup slack at placement and
+# after the tree, at 8.696 ns with sign-off's wire capacitance, and the worst path of each
+# class of the BTIC lookup's endpoints. The worst slack after the tree must be within 5 %
+# of the period. make b64-gate-bad shows the gate fail on a table with one entry clock
+# gate enable 0.5 ns short.
+B64_GATE := $(B64)/gate
+B64_GATE_PCT := 5
+B64_GATE_TABLES := $(B64_GATE)/2_place.tsv $(B64_GATE)/2_place.lookup $(B64_GATE)/3_cts.tsv $(B64_GATE)/3_cts.lookup
+
+.PHONY: b64-gate b64-gate-bad
+
+$(B64_GATE_TABLES) &: $(B64)/2_place.odb $(B64)/3_cts.odb flow/slack_pairs.tcl
+	@mkdir -p $(B64_GATE)
+	@for stage in 2_place:0 3_cts:1; do \
+		name=$${stage%%:*}; \
+		$(B64_LAYOUT_ENV) THREADS=4 PAIRS_ODB=$(B64)/$$name.odb PAIRS_TREE=$${stage#*:} PAIRS_PARASITICS=placement \
+			PAIRS_OUT=$(B64_GATE)/$$name.tsv PAIRS_LOOKUP_OUT=$(B64_GATE)/$$name.lookup \
+			$(PNR) -exit flow/slack_pairs.tcl > $(B64_GATE)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	[ $$status -eq 0 ] || { rm -f $(B64_GATE_TABLES); echo "b64-gate: a stage failed, see $(B64_GATE)"; exit 1; }
+	@if grep -E 'STA-[0-9]+\].* not found' $(B64_GATE)/*.log; then rm -f $(B64_GATE_TABLES); exit 1; fi
+
+b64-gate: scripts/timing_gate.py $(B64_GATE_TABLES)
+	python3 scripts/timing_gate.py $(B64_PERIOD) $(B64_GATE_PCT) $(B64_GATE_TABLES) | tee $(B64)/reports/timing_gate.txt
+
+b64-gate-bad: scripts/timing_gate.py $(B64_GATE_TABLES) tests/cases/b64/gate_missed.sed
+	sed -f tests/cases/b64/gate_missed.sed $(B64_GATE)/3_cts.tsv > $(B64_GATE)/3_cts_bad.tsv
+	! cmp -s $(B64_GATE)/3_cts.tsv $(B64_GATE)/3_cts_bad.tsv
+	@python3 scripts/timing_gate.py $(B64_PERIOD) $(B64_GATE_PCT) $(B64_GATE)/2_place.tsv $(B64_GATE)/2_place.lookup \
+		$(B64_GATE)/3_cts_bad.tsv $(B64_GATE)/3_cts.lookup > $(B64_GATE)/bad.log; status=$$?; cat $(B64_GATE)/bad.log; \
+		[ $$status -eq 1 ] || { echo "b64-gate-bad: the gate did not fail (exit $$status)"; exit 1; }
+	grep -q '^timing gate MISSED: -0.500 ns' $(B64_GATE)/bad.log
+	@echo "b64-gate-bad: failed as expected"
+
+# Own checks of the derivative's layout
+# The floorplan check on the new outline, the scan shift with the derivative's chain
+# table, clock skew and port registers at both corners, nothing on TopMetal2, and the
+# four-state reset on its RTL and on its routed netlist.
+B64_CHECKS := $(B64)/checks
+
+$(B64_CHECKS)/final.v: $(B64)/6_final.def tools/def_netlist.tcl
+	$(netlist_from_def)
+
+.PHONY: check-b64-layout check-b64-floorplan-bad
+
+check-b64-layout: SCAN_TABLE = $(B64)/scan_chains.txt
+check-b64-layout: $(B64)/6_final.def $(B64)/6_final.gds $(B64_CHECKS)/final.v $(B64)/scan_chains.txt \
+		scripts/check_floorplan.py scripts/scan_shift.py scripts/check_clock_skew.tcl scripts/check_topmetal2.py \
+		scripts/four_state.sh tests/scan/scan_shift_tb.sv tests/four_state/four_state_tb.sv \
+		tests/four_state/scan_stitched.vh $(B64_RTL_FILES)
+	python3 scripts/check_floorplan.py $(B64)/2_place.def
+	python3 scripts/check_floorplan.py $(B64)/6_final.def
+	$(call scan_shift,$(B64_CHECKS)/final.v,$(B64_CHECKS)/scan)
+	$(B64_FINISH_ENV) DEF=$(B64)/6_final.def $(CHECK_TOOL) scripts/check_clock_skew.tcl \
+		> $(B64)/reports/6_clock_skew.rpt 2>&1 || { tail -20 $(B64)/reports/6_clock_skew.rpt; exit 1; }
+	@grep -E '^(clk|pclk|FAIL|clock skew check)' $(B64)/reports/6_clock_skew.rpt
+	$(B64_FINISH_ENV) $(PYTHON_EXE) scripts/check_topmetal2.py $(B64)/6_final.gds $(B64)/6_final.def
+	SIMULATOR='$(FOUR_STATE_SIMULATOR)' scripts/four_state.sh $(B64_CHECKS)/four_state_rtl $(CELL_MODELS) $(B64_RTL_FILES)
+	SIMULATOR='$(FOUR_STATE_SIMULATOR)' scripts/four_state.sh $(B64_CHECKS)/four_state_routed $(CELL_MODELS) \
+		$(B64_CHECKS)/final.v tests/four_state/scan_stitched.vh
+
+# The floorplan check on a bad DEF of the new outline: the routed DEF with fetch_req moved
+# from the south edge to the north one, as tests/cases/b64/ makes it. It passes only when
+# the check fails on that pin.
+B64_FLOORPLAN_BAD := $(B64_CHECKS)/floorplan_bad
+
+check-b64-floorplan-bad: $(B64)/6_final.def scripts/check_floorplan.py tests/cases/b64/pin_north.sed
+	mkdir -p $(B64_FLOORPLAN_BAD)
+	sed -f tests/cases/b64/pin_north.sed $< > $(B64_FLOORPLAN_BAD)/6_final.def
+	! cmp -s $< $(B64_FLOORPLAN_BAD)/6_final.def
+	@if python3 scripts/check_floorplan.py $(B64_FLOORPLAN_BAD)/6_final.def > $(B64_FLOORPLAN_BAD)/run.log 2>&1; then \
+		echo "check-b64-floorplan-bad: fetch_req on the north edge passed"; exit 1; fi
+	cat $(B64_FLOORPLAN_BAD)/run.log
+	grep -q 'fetch_req' $(B64_FLOORPLAN_BAD)/run.log
+	@echo "check-b64-floorplan-bad: failed as expected"
