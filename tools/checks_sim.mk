@@ -13,3 +13,7 @@ DEF_TO_NETLIST = DROP_PORTS= $(PNR) -no_init -exit tools/def_netlist.tcl
 # SRAM monitor bound in (scripts/lockstep.mk): $(call LOCKSTEP_SIMULATOR,TOP), argument file
 # last. One simulation thread and one build thread a run, so that seeds can run side by side.
 LOCKSTEP_SIMULATOR = $(SIM) -nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --seed 1 --top $(1) -f
+
+# Directed BTIC loop of the testbench on the patched copies (scripts/btic_loop.mk), argument
+# file last. One simulation thread and one build thread a run, so that the runs go side by side.
+BTIC_LOOP_SIMULATOR = $(SIM) -nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --seed 1 --top icache_tb -f
