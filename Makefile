@@ -27,6 +27,7 @@ include flow/reports.mk
 include models/model.mk
 include scripts/checks.mk
 include scripts/lockstep.mk
+include scripts/btic_loop.mk
 
 # Continuous integration: the function checks of the frozen RTL and of the patched copies
 # of both steppings, the fix's test on the frozen RTL, the short lockstep of the two
