@@ -30,7 +30,7 @@ include scripts/lockstep.mk
 include scripts/btic_loop.mk
 
 # Continuous integration: the function checks of the frozen RTL and of the patched copies
-# of both steppings, the fix's test on the frozen RTL, the short lockstep of the two
+# of both steppings and the 64-entry derivative, the fix's test on the frozen RTL, the short lockstep of the two
 # steppings and its runs on broken memos, the flow through global placement with its
 # equivalence proof, the early sign-off run and the floorplan check
 test:
@@ -41,6 +41,8 @@ test:
 	$(MAKE) fix-test-frozen
 	$(MAKE) lp-source lp-bench-equal
 	signoff run signoff/$(DESIGN)-lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-function -j $(THREADS)
+	$(MAKE) b64-source
+	signoff run signoff/$(DESIGN)-b64.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-b64-function -j $(THREADS)
 	$(MAKE) lockstep-short lockstep-bad
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
@@ -49,37 +51,54 @@ test:
 	$(MAKE) four-state
 
 # Sign-off: the whole layout, the hand-off views, the own checks and the sign-off command
-# The five revisions run side by side with the cores split. SIGNOFF_FLAGS may add
-# --record or --release.
-SIGNOFF_THREADS ?= 3
+# The six revisions run in two batches of three with the cores split, because five DRC
+# runs at once left about 1 GB of 47 GB free. Free memory and disk are sampled
+# throughout each batch, and either falling under 5 GB fails the target (minima in
+# build/signoff/resources-N.log). SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_THREADS ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff
-SIGNOFF_REVISIONS := base eco spare fix lp
+SIGNOFF_BATCH_1 := base eco spare
+SIGNOFF_BATCH_2 := fix lp b64
 SIGNOFF_CONFIG_base := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_eco := signoff/$(DESIGN).toml -D revision=eco
 SIGNOFF_CONFIG_spare := signoff/$(DESIGN).toml -D revision=spare
 SIGNOFF_CONFIG_fix := signoff/$(DESIGN)-fix.toml
 SIGNOFF_CONFIG_lp := signoff/$(DESIGN)-lp.toml
+SIGNOFF_CONFIG_b64 := signoff/$(DESIGN)-b64.toml
 
 signoff: views check-views check-layout scan-sim four-state eco spare fix fix-source equiv-fix check-eco-patch-bad \
 		check-spare-layouts check-spare-bad eco-timing lp lp-bench-equal equiv-lp check-lp-layout \
-		check-lp-floorplan-bad lockstep lockstep-bad reports
+		check-lp-floorplan-bad lockstep lockstep-bad reports b64-layout b64-gate b64-gate-bad check-b64-layout \
+		check-b64-floorplan-bad equiv-b64-synth equiv-b64 btic-loop
 	python3 scripts/check_floorplan.py $(BUILD)/2_place.def
 	@if grep -q "changed in every round so far: 0 " $(BUILD)/reports/eco*.rpt; then \
 		cmp $(BUILD)/6_final.def $(BUILD)/eco/6_final.def && echo "clock-raise revision: no cell changed, DEF equal to the 110 MHz one"; fi
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "sign-off of the five revisions, logs in $(SIGNOFF_OUT)/$(DESIGN)-REVISION.out"
-	@jobs=; for revision in $(SIGNOFF_REVISIONS); do \
+	@echo "sign-off of six revisions in two batches, logs in $(SIGNOFF_OUT)/$(DESIGN)-REVISION.out"
+	@status=0; \
+	scripts/resource_watch.sh $(SIGNOFF_OUT)/resources-1.log \
+		$(MAKE) --no-print-directory signoff-batch SIGNOFF_BATCH="$(SIGNOFF_BATCH_1)" || status=1; \
+	scripts/resource_watch.sh $(SIGNOFF_OUT)/resources-2.log \
+		$(MAKE) --no-print-directory signoff-batch SIGNOFF_BATCH="$(SIGNOFF_BATCH_2)" || status=1; \
+	exit $$status
+
+# One batch: the revisions named in SIGNOFF_BATCH side by side
+.PHONY: signoff-batch
+signoff-batch:
+	@test -n "$(SIGNOFF_BATCH)"
+	@jobs=; for revision in $(SIGNOFF_BATCH); do \
 		case $$revision in \
 			base) config="$(SIGNOFF_CONFIG_base)";; eco) config="$(SIGNOFF_CONFIG_eco)";; \
 			spare) config="$(SIGNOFF_CONFIG_spare)";; fix) config="$(SIGNOFF_CONFIG_fix)";; \
-			lp) config="$(SIGNOFF_CONFIG_lp)";; \
+			lp) config="$(SIGNOFF_CONFIG_lp)";; b64) config="$(SIGNOFF_CONFIG_b64)";; \
+			*) echo "signoff-batch: no revision $$revision"; exit 1;; \
 		esac; \
 		signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)-$$revision \
 			> $(SIGNOFF_OUT)/$(DESIGN)-$$revision.out 2>&1 & jobs="$$jobs $$!"; \
 	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
-	for revision in $(SIGNOFF_REVISIONS); do cat $(SIGNOFF_OUT)/$(DESIGN)-$$revision.out; done; \
+	for revision in $(SIGNOFF_BATCH); do cat $(SIGNOFF_OUT)/$(DESIGN)-$$revision.out; done; \
 	exit $$status
 
 # The kit's extra DRC rule sets on the 110 MHz GDS, in a drc-only run of their own (about

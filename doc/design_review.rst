@@ -287,3 +287,47 @@ found the three faults below, numbered P1 to P3.
      - The memo is set from the stage-A hit alone and cleared by a tag parity error in stage S, whose restart drops the memo read issued behind it. The idle tag SRAMs of a memo read raise no parity error of their own.
      - Placed and signed-off timing at 8.696 ns with the memo register's worst path (+0.402 ns at sign-off, ``memo_shut``); a lockstep case with tag parity errors; run record "Low-power stepping"
      - fixed in the low-power stepping
+
+The 64-entry derivative (*Instruction cache specification*, section Derivative with 64
+BTIC entries) was reviewed the same way before its first layout, and five faults, D1 to
+D5, changed its plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - D1
+     - The lookup's 7.2 ns estimate predates the BTIC pair's move to the east end of the strip, so the hit and row now cross 1.5 to 2 mm to ``A_MEN`` and ``A_ADDR``. The hit also gates every entry's clock gate enable (``write_now = write_ready & ~hit``) and, through ``btic_hit``, the memo's clear and ``memo_shut``. Placement with ideal clocks reads the entry gates about 1 ns optimistic, so a 5% gate judged at placement would pass a layout that fails at sign-off.
+     - high
+     - The 64-entry netlist goes through placement and the clock tree at 8.696 ns with sign-off's wire capacitance before the outline is fixed, and the gate is judged after the tree. Named RTL fallbacks: a training write takes its cycle from registered state, and the memo is set from the stage-S hit.
+     - ``make b64-gate`` (seen to fail on a table with one entry gate 0.5 ns short, ``make b64-gate-bad``): +0.292 ns after the tree, entry gate enables +1.460 ns placed and +0.574 ns after the tree; sign-off at 8.696 ns; run record "Derivative with 64 BTIC entries, first pass"
+     - met without a fallback
+   * - D2
+     - ``make signoff`` starts every revision at once with three threads each. Five runs left 1 GB of 47 GB free while their DRC overlapped, and a sixth on the largest die needs several GB more. A run that dies for want of disk or memory fails.
+     - high
+     - The derivative's sign-off runs after the other five, with at least 5 GB of disk and memory free, and the release run records both peaks.
+     - The next release run, with its peaks in its run record
+     - open (release run not yet made)
+   * - D3
+     - A layout with both pairs 420 um from the centre put 670 of 2,240 entry registers beside the tag pair and left 215 tracks of global route overflow at 64 entries.
+     - medium-high
+     - The pairs stay at the strip ends. The memo fallback is in the RTL, set from the registered stage-S hit.
+     - Global route overflow 0 on the derivative's layout, after the BTIC word registers were held along their SRAMs; run record "Derivative with 64 BTIC entries, first pass"
+     - fixed in the derivative's floorplan
+   * - D4
+     - A draft limits file set ``cells`` to 61,000, which raised the block's ceiling of 58,000 although the planned 29,000 cells already assumed 64 entries, and locked no 115 MHz period.
+     - medium
+     - The derivative's limits keep 58,000 (twice the planned 29,000) and lock a goal of 8.696 ns on the first clock's period.
+     - Sign-off's size and goals checks on the derivative; run record "Derivative with 64 BTIC entries, first pass"
+     - fixed in the limits
+   * - D5
+     - With no ``[frozen]`` table, a reordered bus on the new outline would pass every check of the derivative, since the own floorplan check holds only each pin's edge and layer.
+     - medium
+     - ``[frozen]`` starts from the low-power stepping's final DEF and keeps ``ports`` and ``pin_order``.
+     - Sign-off's frozen check on the derivative; run record "Derivative with 64 BTIC entries, first pass"
+     - fixed in the sign-off configuration

@@ -141,6 +141,22 @@ of the low-power stepping* lists its spare flops with their nearest clock leaves
 chain links (``make lp-spare-handoff``). A metal-only change to it follows the fix
 revision's stage, which has not yet run on this layout.
 
+64-entry derivative
+-------------------
+
+The derivative ``icache-b64`` (*Instruction cache specification*, section Derivative
+with 64 BTIC entries) has the low-power stepping's ports, registers and behaviour with
+64 BTIC entries instead of 48. It is not a drop-in: its outline is 3,749.76 x 937.44 um,
+70 um wider and 17 um taller than the block's, so the chip floorplan must make room for
+it and read its own LEF. The pins keep the stepping's edges and order along each edge,
+spread over the longer edges, which sign-off's ``frozen`` check holds against the
+stepping's final DEF, so the chip routes to both with the same topology. ``make
+b64-layout`` and ``make views`` write its database and views under ``build/icache/b64/``
+and ``build/icache/b64/6_final_views/`` (LEF, Liberty at both corners, SDC), which the
+views check passes (``make check-b64-views``). This first layout carries no spare cells
+yet. At 115 MHz it meets setup by +0.421 ns and hold by +0.071 ns, and it draws 38.89 mW
+on the workload (run record "Derivative with 64 BTIC entries, first pass").
+
 Spare cells and metal-only changes
 ----------------------------------
 

@@ -6,10 +6,10 @@ The ``icache`` block is the instruction side of one core of the MCU. The core ru
 RV32IMC, so 16-bit and 32-bit instructions mix freely on halfword boundaries. The block
 holds a 16 KB four-way set-associative cache of 64-byte lines whose words carry
 predecode bits, and a branch target instruction cache (BTIC) of 48 to 64 entries, set by
-``BTIC_ENTRIES`` (48 in this revision, see Size). It runs its own fetch sequence, reads
-one 64-bit group per cycle, and hands the core up to two instructions per cycle through
-a four-entry queue. Misses are filled over a 64-bit AXI4 read master, and software
-reaches the control registers over APB3.
+``BTIC_ENTRIES`` (48 in this revision and 64 in the derivative, see Size). It runs its
+own fetch sequence, reads one 64-bit group per cycle, and hands the core up to two
+instructions per cycle through a four-entry queue. Misses are filled over a 64-bit AXI4
+read master, and software reaches the control registers over APB3.
 
 The block is hardened flat on IHP SG13G2 with the PDK's single-port SRAMs, closed at 110
 MHz and later raised to 115 MHz by a timing ECO. At about 27,000 cells a partition would
@@ -817,15 +817,21 @@ the 64-entry RTL gave 29,878 to 33,382 cells as the RTL changed, so ``BTIC_ENTRI
 48. The figures below come from the synthesis of 03:06 (``make synth``, slow corner,
 9.09 ns), with the 12 SRAMs counted as cells.
 
-============================== ===========
-item                           48 entries
-============================== ===========
-cells                          27,362
-registers                      4,695
-clock gates                    68
-standard cell area             0.456 mm\ :sup:`2`
-SRAM area                      1.121 mm\ :sup:`2`
-============================== ===========
+============================== =================== =================== ===================
+item                           48 entries          48 entries,         64 entries,
+                                                   low-power stepping  derivative
+============================== =================== =================== ===================
+cells                          27,362              27,275              30,257
+registers                      4,695               4,735               5,295
+clock gates                    68                  68                  84
+standard cell area             0.456 mm\ :sup:`2`  0.456 mm\ :sup:`2`  0.512 mm\ :sup:`2`
+SRAM area                      1.121 mm\ :sup:`2`  1.121 mm\ :sup:`2`  1.121 mm\ :sup:`2`
+============================== =================== =================== ===================
+
+The two right-hand columns come from the same synthesis script and settings on the
+patched copies (``make lp-synth`` and ``make b64-synth``, run record "Derivative with 64
+BTIC entries, first pass"). The 16 extra entries cost 2,982 cells, 560 registers and
+16 clock gates.
 
 The registers of each unit are listed in *Instruction cache microarchitecture*, section
 Sizes. The figures of the layout (cells after scan, clock tree and hold repair, area and
@@ -1041,6 +1047,107 @@ the two reads after its target. At the typical corner a read of all ten SRAMs ta
 and a memo read 105 pJ, so the memo should save about 0.442 x 393 pJ per cycle, 20 mW at
 115 MHz. Sign-off gives 38.00 mW against the stepping's 58.68 mW, 35.2%
 less (run record "Low-power stepping"), against a goal of at most 49.87 mW.
+
+Derivative with 64 BTIC entries
+===============================
+
+The derivative ``icache-b64`` is the low-power stepping with ``BTIC_ENTRIES`` at 64, for
+customers whose loops hold more taken branches than 48 entries keep. It is built from
+its RTL through the whole flow on an outline of its own and signed off at 115 MHz. A
+third patch, ``eco/btic64.patch``, sets the parameter's default to 64 in the copy after
+the fix's and the memo's patches, and sets the testbench's entry count to match, so
+that synthesis, the testbench, gate simulation and equivalence all read the same design
+with no override. The frozen RTL and the earlier patches are unchanged.
+
+What changes and what stays
+---------------------------
+
+================================ ============ ============ =================================
+item                             48 entries   64 entries   note
+================================ ============ ============ =================================
+entry flops (tag, slot, counter, 1,632        2,176        34 bits an entry
+valid)
+lookup and training comparators  2 x 48       2 x 64       29-bit group compare each
+entry clock gates                48           64           one per entry, on tag and slot
+BTIC SRAM rows in use            48 of 64     64 of 64     same two 64 x 64 SRAMs
+outline                          3,680 x 920  3,749.76 x   4:1 at 52% (see Outline below)
+                                 um           937.44 um
+================================ ============ ============ =================================
+
+Function, ports, pin edges and pin order, clocks, port budgets and the way memo are
+those of the low-power stepping. The replacement rule is the same, with the round-robin
+pointer now counting 0 to 63. The derivative is not a drop-in for the stepping, because
+its outline differs. The pins keep the stepping's edges and order, spread over the longer
+edges, so the chip routes both copies with the same topology, and sign-off's frozen check
+holds the ports and pin order against the stepping's final DEF.
+
+Timing paths at risk
+--------------------
+
+The lookup is the path that grows. The fetch address reaches 64 comparators, and the
+hit and row go from the entry array at the centre to the BTIC pair at the east end of
+the strip and to the enables and addresses of every cache SRAM (``A_MEN``, ``A_ADDR``).
+The hit also reaches every entry's clock gate enable, since a training write waits for a
+cycle without a hit (``write_now = write_ready & ~hit``), and through ``btic_hit`` the
+memo's clear and ``memo_shut``. Placement with ideal clocks reads the entry gate
+enables about 1 ns optimistic, so the derivative's netlist is taken through placement
+and the clock tree at 8.696 ns, with sign-off's wire capacitance, before its outline is
+fixed, and the gate is judged after the tree. Worst setup there must be no worse than
+5% of the period (-0.43 ns). If it were missed, the fix would go into the RTL patch: a
+training write would take its cycle from registered state, or the memo would be set from
+the registered stage-S hit. Moving the SRAM pairs off the strip ends is not a fallback,
+because a layout with both pairs near the centre put a third of the entry registers
+beside the tag pair and overflowed global routing (run record "Global route overflow at
+the pair channels").
+
+``make b64-gate`` reports each endpoint class at placement and after the tree. A lookup
+path is one through the first cells behind the entry registers (the comparators), which
+the fetch address reaches too. The gate was met with +0.292 ns after the tree on the
+final outline, and the entry gate enables read 0.89 ns better at placement than after
+the tree (run record "Derivative with 64 BTIC entries, first pass").
+
+Outline
+-------
+
+The outline is 4:1 and sized for 52% utilization, counted as in release 1.0 by the own
+floorplan check after placement: the standard cells of the scan-inserted netlist plus
+the 12 SRAMs, over the core. The margins are those of release 1.0 (21 sites across and
+three rows up on every side), and the die is a whole number of sites and rows, so the
+die and core edges fall on the site and track grid with nothing left over:
+
+* die width = (core sites + 42) x 0.48 um, die height = (core rows + 6) x 3.78 um,
+* 7,770 sites by 242 rows give a core of 3,729.60 x 914.76 um (3.412 mm\ :sup:`2`) in a
+  die of 3,749.76 x 937.44 um, exactly 4:1.
+
+A trial outline of 3,740 x 935 um from the plan's estimate placed the derivative at
+52.3% and met the gate. The outline above takes the same placement to 52.0%. The flow
+names it once, in ``flow/b64.mk`` (``DIE_WIDTH`` and ``DIE_HEIGHT``), and the floorplan
+script re-spaces the SRAM rows, pairs, windows, pins and supply grid of release 1.0 to it.
+
+The BTIC's two word registers (target and instruction, 64 flops each) are held to five
+rows along their SRAM's pin edge, as the way capture registers are. Left free at 64
+entries, they gathered with the parity trees behind them at the inner corner of the
+pair, and global routing overflowed two gcells there. The other revisions keep the
+placement of release 1.0.
+
+RTL freeze and outline of the derivative
+----------------------------------------
+
+The derivative's RTL is frozen at the low-power stepping's RTL with ``eco/btic64.patch``.
+Its outline is fixed with it:
+
+================================ =====================================================
+item                             value
+================================ =====================================================
+die                              3,749.76 x 937.44 um, 3,515,175 um\ :sup:`2`
+core                             3,729.60 x 914.76 um, 3,411,689 um\ :sup:`2`
+utilization after placement      51.9% (0.651 mm\ :sup:`2` of cells, 1.121 mm\ :sup:`2` of SRAMs)
+aspect ratio                     4:1
+================================ =====================================================
+
+The figures come from the first full pass (run record "Derivative with 64 BTIC entries,
+first pass"). Spare cells come after the freeze, by the spare revision's rule, and are
+not counted in the 52%.
 
 Known limitations
 =================

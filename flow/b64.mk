@@ -43,6 +43,7 @@ B64_FINISH_ENV := $(B64_LAYOUT_ENV) $(FINISH_SETTINGS)
 
 $(B64)/%: LAYOUT_ENV = $(B64_LAYOUT_ENV)
 $(B64)/%: FINISH_ENV = $(B64_FINISH_ENV)
+$(B64)/%: VIEW_SETTINGS = $(filter-out THREADS=% ROUTE_THREADS=%,$(B64_FINISH_ENV))
 $(B64)/%: LAYOUT_LOGS = $(B64)/logs
 $(B64)/%: LAYOUT_REPORTS = $(B64)/reports
 
@@ -206,3 +207,25 @@ check-b64-floorplan-bad: $(B64)/6_final.def scripts/check_floorplan.py tests/cas
 	cat $(B64_FLOORPLAN_BAD)/run.log
 	grep -q 'fetch_req' $(B64_FLOORPLAN_BAD)/run.log
 	@echo "check-b64-floorplan-bad: failed as expected"
+
+# The same endpoint classes on the routed database with a sign-off run's slow-corner
+# parasitics, which already carry sign-off's capacitance factor, so the layout's own
+# scaling is left out. B64_SIGNOFF_RUN names the run's folder.
+B64_SIGNOFF_RUN ?= build/signoff/$(DESIGN)-b64
+
+.PHONY: b64-lookup-signoff
+b64-lookup-signoff: $(B64)/6_final.odb flow/slack_pairs.tcl
+	@mkdir -p $(B64_GATE)
+	test -s $(B64_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
+	$(filter-out CAP_SCALE_%,$(B64_LAYOUT_ENV)) THREADS=4 PAIRS_ODB=$(B64)/6_final.odb PAIRS_TREE=1 \
+		PAIRS_PARASITICS=$(B64_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+		PAIRS_OUT=$(B64_GATE)/6_final_signoff.tsv PAIRS_LOOKUP_OUT=$(B64_GATE)/6_final_signoff.lookup \
+		$(PNR) -exit flow/slack_pairs.tcl > $(B64_GATE)/6_final_signoff.log 2>&1 || { tail -20 $(B64_GATE)/6_final_signoff.log; exit 1; }
+	@sort -t'	' -k2 -g $(B64_GATE)/6_final_signoff.tsv | head -5
+	@cat $(B64_GATE)/6_final_signoff.lookup
+
+# The views check on the derivative alone (make check-views runs it with every revision)
+.PHONY: check-b64-views
+check-b64-views: $(B64_HANDOFF) scripts/check_views.tcl scripts/check_views.py
+	$(call view_sessions,$(B64_CHECKS)/views,b64:$(B64)/6_final:$(B64_VIEWS),slow fast)
+	$(call view_judge,$(B64_CHECKS)/views,b64:$(B64)/6_final:$(B64_VIEWS),slow fast)

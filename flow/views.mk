@@ -18,10 +18,14 @@ LP_VIEWS := $(LP_SPARE)/6_final_views
 LP_HANDOFF := $(LP_SPARE)/6_final.gds $(LP_SPARE)/6_final.v $(LP_SPARE)/6_final.spef \
 	$(LP_VIEWS)/icache.lef $(LP_VIEWS)/icache_slow.lib $(LP_VIEWS)/icache_fast.lib \
 	$(LP_VIEWS)/icache_func.sdc $(LP_VIEWS)/icache_shift.sdc $(addprefix $(LP_VIEWS)/constraints/,$(VIEW_SDC))
+B64_VIEWS := $(B64)/6_final_views
+B64_HANDOFF := $(B64)/6_final.gds $(B64)/6_final.v $(B64)/6_final.spef \
+	$(B64_VIEWS)/icache.lef $(B64_VIEWS)/icache_slow.lib $(B64_VIEWS)/icache_fast.lib \
+	$(B64_VIEWS)/icache_func.sdc $(B64_VIEWS)/icache_shift.sdc $(addprefix $(B64_VIEWS)/constraints/,$(VIEW_SDC))
 
 .PHONY: views check-views check-views-bad
 
-views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF) $(LP_HANDOFF)
+views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF) $(LP_HANDOFF) $(B64_HANDOFF)
 
 # The thread count changes no view, so it stays out of their digests
 VIEW_SETTINGS := $(filter-out THREADS=% ROUTE_THREADS=%,$(FINISH_ENV))
@@ -63,6 +67,7 @@ $(eval $(call revision_views,$(BUILD)/6_final,6))
 $(eval $(call revision_views,$(ECO)/6_final,eco,$(ECO_PERIOD)))
 $(eval $(call revision_views,$(FIX)/6_final,fix,$(ECO_PERIOD)))
 $(eval $(call revision_views,$(LP_SPARE)/6_final,lp,$(LP_PERIOD)))
+$(eval $(call revision_views,$(B64)/6_final,b64,$(B64_PERIOD)))
 
 # Own check of the views
 # Each revision and corner has a flat session on the routed block and then a Liberty
@@ -72,7 +77,7 @@ $(eval $(call revision_views,$(LP_SPARE)/6_final,lp,$(LP_PERIOD)))
 VIEW_CHECKS := $(BUILD)/checks/views
 VIEW_CHECK_TOOL := openroad -exit -no_splash -threads 1
 VIEW_REVISIONS := base:$(BUILD)/6_final:$(VIEWS) eco:$(ECO)/6_final:$(ECO_VIEWS) fix:$(FIX)/6_final:$(FIX_VIEWS) \
-	lp:$(LP_SPARE)/6_final:$(LP_VIEWS)
+	lp:$(LP_SPARE)/6_final:$(LP_VIEWS) b64:$(B64)/6_final:$(B64_VIEWS)
 
 define view_sessions
 	@rm -rf $(1) && mkdir -p $(1)
@@ -96,8 +101,8 @@ define view_sessions
 endef
 view_judge = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --corners "$(3)" $(1) $(2)
 
-check-views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF) $(LP_HANDOFF) $(BUILD)/6_final.def $(ECO)/6_final.def \
-		$(FIX)/6_final.def $(LP_SPARE)/6_final.def scripts/check_views.tcl scripts/check_views.py
+check-views: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF) $(LP_HANDOFF) $(B64_HANDOFF) $(BUILD)/6_final.def $(ECO)/6_final.def \
+		$(FIX)/6_final.def $(LP_SPARE)/6_final.def $(B64)/6_final.def scripts/check_views.tcl scripts/check_views.py
 	$(call view_sessions,$(VIEW_CHECKS),$(VIEW_REVISIONS),slow fast)
 	$(call view_judge,$(VIEW_CHECKS),$(VIEW_REVISIONS),slow fast)
 
