@@ -121,7 +121,7 @@ runs/icache_layout.png: $(BUILD)/6_final.def flow/picture.tcl
 # from the sign-off runs of make signoff, and the same on a listing with one SRAM left out,
 # which must fail
 POWER_RUNS := base-110:$(SIGNOFF_OUT)/$(DESIGN)-base fix-115:$(SIGNOFF_OUT)/$(DESIGN)-fix \
-	lp-115:$(SIGNOFF_OUT)/$(DESIGN)-lp
+	lp-115:$(SIGNOFF_OUT)/$(DESIGN)-lp b64-115:$(SIGNOFF_OUT)/$(DESIGN)-b64
 POWER_BAD := $(BUILD)/checks/power_bad
 
 .PHONY: power-breakdown check-power-breakdown-bad

@@ -218,3 +218,30 @@ it is committed as written.
      - 0
      - 0 (main deck; extra sets left out)
      - 0.574 / 0.574 / 0.598 / 0.598 / 0.583
+   * - 016 64-entry derivative, trial outline 3,740 x 935 um
+     - 64 entries, way memo, 8.696 ns
+     - clock tree (timing gate)
+     - +0.267 (after the tree)
+     - 0
+     - +0.102 (tree stage)
+     - \-
+     - \-
+     - 0.653
+   * - 016 64-entry derivative, final outline, BTIC words free
+     - 64 entries, way memo, 8.696 ns
+     - global route (stopped)
+     - +0.223 (after repair)
+     - 0
+     - \-
+     - 2
+     - not run
+     - 0.651
+   * - 016 64-entry derivative, final outline, BTIC words held along their SRAMs
+     - 64 entries, way memo, 8.696 ns
+     - final, GDS, sign-off (FAIL on its missing record row alone)
+     - +0.421 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 0
+     - 0 (main deck), 0 router markers
+     - 0.651
