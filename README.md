@@ -11,7 +11,8 @@ ECO that raises it to 115 MHz, spare cells added to the routed database (the spa
 revision), the next stepping's fix wired from those spares in metal only and signed
 off at 115 MHz (the fix revision), and a low-power stepping of that grade whose cache
 reads in the line of the last hit enable one way's SRAMs only (the low-power
-revision).
+revision). A derivative with 64 BTIC entries on an outline of its own, `icache-b64`, has
+had its first full pass.
 
 ![Floorplan of the final layout: the 12 SRAMs by role and the standard cells coloured by unit, without wiring (make runs/icache_floorplan.png)](runs/icache_floorplan.png)
 
@@ -22,6 +23,43 @@ The design is described in `doc/`: *Instruction cache specification* (the plan, 
 floorplan, clocking and budgets), *Instruction cache interface* (what is seen at the ports
 and registers), *Integration notes*, *Design review*, *Instruction cache
 microarchitecture*, *Peripheral units of the instruction cache* and *Protocol models*.
+
+## 64-entry derivative (first pass, not signed off)
+
+`icache-b64` is the low-power stepping with `BTIC_ENTRIES` at 64, for loops with more
+taken branches than 48 entries hold (*Instruction cache specification*, section
+Derivative with 64 BTIC entries, and design review items D1 to D5). A third patch,
+`eco/btic64.patch`, sets the entry count in a copy of the RTL and testbench, and `make
+b64-layout` takes it through the whole flow on its own outline. Its RTL is frozen at the
+low-power stepping's RTL with that patch, and its outline is fixed:
+
+| item | value | run |
+|---|---|---|
+| die | 3,749.76 x 937.44 um, 3,515,175 um2 (4:1, 3.8% over the block's) | run record 016 |
+| core | 3,729.60 x 914.76 um, 3,411,689 um2 (7,770 sites by 242 rows) | run record 016 |
+| utilization, scan-inserted cells and SRAMs over the core | 51.9% placed, 52.6% routed | own floorplan check, run record 016 |
+| cells | 30,257 synthesized (27,275 at 48 entries), 38,667 placed, 39,850 routed | run record 016 |
+| timing gate after the tree (at least -0.43 ns) | +0.292 ns | `make b64-gate`, run record 016 |
+| setup at 8.696 ns, hold | +0.421 ns, +0.071 ns | sign-off, run record 016 |
+| workload power at 115 MHz | 38.89 mW (low-power stepping 38.00 mW) | sign-off `power`, run record 016 |
+| static IR drop | 0.21% (2.53 mV) | sign-off `ir`, run record 016 |
+| BTIC loop of 56 and 64 taken branches, cycles per pass | 112 and 128 (all predicted); 336 and 384 at 48 entries (none predicted) | `make btic-loop`, run record 016 |
+
+![The 64-entry derivative's units on its outline (make runs/icache_b64_floorplan.png)](runs/icache_b64_floorplan.png)
+
+The routed layout is in `runs/icache_b64_layout.png`. Its first sign-off run passed
+every check but `record`, which wants a run with `--record`. The spare cells, the release
+run and the derivative's power breakdown come next. Open items of the derivative:
+
+* The first mutant run on the derivative's RTL left a survivor that no other revision
+  showed, a constant inverted in one entry's slot-row compare, which the core's next-PC
+  check turned into a misprediction. The BTIC run now checks lookups at every fetch
+  offset in every entry and catches it (run record 016). The survivors of every
+  low-power revision remain: `byte_error[7]` and the memo's kept-line compare.
+* The extra DRC rule sets have not run on the derivative's GDS.
+* The floorplan script gained the outline variables and the BTIC word regions, unset
+  for every other revision. From a clean clone, the DEFs of releases 1.0 to 1.3 (base,
+  spare, fix and low-power) came out byte for byte (run record 016).
 
 ## Release 1.3
 
@@ -201,9 +239,9 @@ and the layout platform through `FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, testbench, coverage and mutants of the frozen RTL and of the patched copies of the fix revision and the low-power stepping; the fix's test on the frozen RTL; the short lockstep of both steppings and its broken memos; synthesis through global placement; equivalence of the placed netlist with the RTL; the early sign-off run; the floorplan check; the four-state reset check |
+| `make test` | the CI test: lock, design, testbench, coverage and mutants of the frozen RTL and of the patched copies of the fix revision, the low-power stepping and the 64-entry derivative; the fix's test on the frozen RTL; the short lockstep of both steppings and its broken memos; synthesis through global placement; equivalence of the placed netlist with the RTL; the early sign-off run; the floorplan check; the four-state reset check |
 | `make` | the whole layout, the 115 MHz ECO, the spare, fix and low-power revisions and the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC under `build/icache/`, `build/icache/eco/`, `build/icache/fix/` and `build/icache/lp/spare/`, and the README pictures |
-| `make signoff` | the layout, the views, the reports, the own checks (floorplan, clock skew, top metal, scan shift, four-state, views, spare flops, the fix's equivalence and patch search, the ECO timing, the low-power stepping's layout checks and equivalence, the lockstep) and the sign-off command for the five revisions side by side (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | the layout, the views, the reports, the own checks (floorplan, clock skew, top metal, scan shift, four-state, views, spare flops, the fix's equivalence and patch search, the ECO timing, the low-power stepping's layout checks and equivalence, the lockstep, the derivative's gate, layout checks, equivalence and BTIC loop) and the sign-off command for six revisions in two batches of three, each failing if free memory or disk falls under 5 GB (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make reports` | timing by mode, corner, path group and port group, clock insertion delay, and the workload's power and static IR drop, for the base, clock-raise, fix and low-power revisions |
 | `make check-views` | the LEF against the final DEF and the Liberty views against flat timing, for every revision with views at both corners (`make check-views-bad` shows it failing on two bad views) |
 | `make margin-study` | each layout stage's endpoint slack against the sign-off run's, for the repair margins, with the 20 endpoints nearest sign-off's worst |
@@ -215,7 +253,9 @@ and the layout platform through `FLOW_HOME`.
 | `make drc-extra` | the kit's extra DRC rule sets on the 110 MHz GDS, in a drc-only run of their own (about five hours, run record 009) |
 | `make lp` | the low-power stepping: the patched copy (`make lp-source`), its synthesis, the whole flow on the release 1.0 floorplan and the spare stage (`flow/lp.mk`); `make equiv-lp` proves it, `make check-lp-layout` runs the own layout checks on it, `make lp-margin-study` pairs its stages' slack with sign-off's, `make lp-spare-handoff` writes *Spare flop connection of the low-power stepping* |
 | `make lockstep` | the lockstep of the fix revision's RTL and the low-power RTL, eight seeds (`make lockstep-short` for CI, `make lockstep-bad` on four broken copies, `make lockstep-workload` for the SRAM enables on the testbench's workload) |
-| `make power-breakdown` | sign-off's workload power of the base, fix and low-power revisions by group (`make check-power-breakdown-bad` shows it failing on a listing without a tag SRAM) |
+| `make power-breakdown` | sign-off's workload power of the base, fix, low-power and 64-entry revisions by group (`make check-power-breakdown-bad` shows it failing on a listing without a tag SRAM) |
+| `make b64-layout` | the 64-entry derivative: the patched copy (`make b64-source`), its synthesis and the whole flow on its own outline (`flow/b64.mk`); `make b64-gate` is the timing gate after the tree (`make b64-gate-bad` shows it failing), `make equiv-b64-synth` and `make equiv-b64` prove it, `make check-b64-layout` runs the own layout checks on it (`make check-b64-floorplan-bad` shows the floorplan check failing on a moved pin), `make check-b64-views` checks its views |
+| `make btic-loop` | a directed loop of 56 and 64 taken branches on the low-power and the derivative's RTL, with cycles and predicted branches per pass |
 | `make model` | the two Murphi models of the refill protocol and the fetch pipeline, with the way memo (outside CI); `make model-bad` runs three broken memos |
 
 `tb/run.sh` runs the testbench in Verilator or in the four-state simulator.
