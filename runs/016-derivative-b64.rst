@@ -5,9 +5,10 @@ The derivative ``icache-b64`` is the low-power stepping's RTL with ``BTIC_ENTRIE
 64 (*Instruction cache specification*, section Derivative with 64 BTIC entries). This
 run took it from RTL through a timing gate on a trial outline, fixed its outline, and
 made a first full layout and sign-off at 8.696 ns. Layout figures come from the
-stage reports under ``build/icache/b64/reports/`` of commit 99e071a and later, the
-sign-off figures from ``signoff run signoff/icache-b64.toml -j 8`` (23 min) unless a
-line says otherwise.
+stage reports under ``build/icache/b64/reports/`` of commit 99e071a and later, which
+later commits left unchanged (the same DEF), and the sign-off figures from ``signoff run
+signoff/icache-b64.toml -j 8 --record`` on commit 813b91f (25 min, SIGNOFF PASS), unless
+a line says otherwise.
 
 First synthesis
 ---------------
@@ -138,15 +139,17 @@ least +1.09 ns, the entry gate enables +0.790 ns (from ``redir_valid``) and the 
 Sign-off
 --------
 
-Every check passed but ``record``, which needs a run with ``--record`` and its row in
-``runs/signoff.csv``:
+The first run, before the testbench's last two BTIC cases, passed every check but
+``record``, which wants a run with ``--record`` and its row in ``runs/signoff.csv``. The
+recorded run on commit 813b91f gave ``SIGNOFF PASS icache-b64: 30 passed; not
+applicable: rebuilt, levels, faults, record`` with the same layout figures:
 
 ================ ========================================================================
 check            result
 ================ ========================================================================
 bench            16 of 16, 195 per 100 cycles, 4 cycles
 coverage         100% lines, 100% branches
-mutants          28 of 30, 19 of 20 in control (survivors below)
+mutants          29 of 30, 19 of 20 in control (first run 28 of 30, survivors below)
 equiv, rtl       pass (one compare point, ``A_DIN[63]`` of the BTIC target SRAM, rests on
                  random cycles)
 frozen           pass: ports and pin order against the low-power stepping's final DEF
@@ -155,8 +158,11 @@ power            38.89 mW on the workload at 115 MHz (low-power stepping 38.00 m
 ir               0.21% (2.53 mV)
 drc, lvs         0 markers (main deck), LVS pass
 goals            period 8.696 ns, 195 per 100 cycles, 4 cycles
-record           ERROR: no row for icache-b64 in runs/signoff.csv
+record           first run ERROR (no row for icache-b64); recorded run writes the row
 ================ ========================================================================
+
+The recorded run ran beside a CI run on the same machine. ``scripts/resource_watch.sh``
+sampled it every 10 s: at least 32,423 MB of memory and 42,386 MB of disk stayed free.
 
 Workload power at 115 MHz by group (``scripts/power_breakdown.py`` on this run and the
 low-power stepping's release run)::
@@ -178,12 +184,20 @@ SRAM power is unchanged, so the workload reads its SRAMs alike with 48 and 64 en
 The frozen check compared the pin order across the two outlines and passed, so no own
 pin order check stands in.
 
-Three mutants survived: ``byte_error[7]`` held at 0 (every revision; no port can make
-the error), the memo's kept-line compare held at 0 (low-power stepping; changes only
-SRAM enables, caught by the lockstep), and a new one, bit 0 of the constant inverted in
-``2'(k) >= lookup_address[2:1]`` in the cone of ``slot_row``. It reads the wrong BTIC row
-for a branch in slot 3 looked up from fetch offset 3, which the core's next-PC check
-turns into a misprediction instead of an error.
+The first run left three mutants: ``byte_error[7]`` held at 0 (every revision; no port
+can make the error), the memo's kept-line compare held at 0 (low-power stepping; changes
+only SRAM enables, caught by the lockstep), and a new one, bit 0 of the constant inverted
+in ``2'(k) >= lookup_address[2:1]`` in the cone of ``slot_row``. Synthesis had dropped
+the always-true compare of slot 3, so the mutated gate was the slot-1 compare of entry
+54 alone: a branch ending in slot 1 and looked up from fetch offset 1 in entry 54 read
+row 0, which the core's next-PC check turned into a misprediction instead of an error.
+The BTIC run now ends with ten rounds of a loop of ``BTIC_ENTRIES - 1`` taken branches
+that puts every pair of slot and fetch offset (slot at or after the offset) in every
+entry, and requires every branch to hit on two trained passes with its target at most
+one cycle behind. On the mutant rebuilt by hand it fails with "32-bit branch at 800036e8
+in entry 54, slot 1, fetch offset 1: never followed by its target when predicted", and
+sign-off's own run of mutant 22 fails on the same entry. The recorded run left the
+first two survivors only.
 
 Own checks
 ----------

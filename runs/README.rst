@@ -238,7 +238,7 @@ it is committed as written.
      - 0.651
    * - 016 64-entry derivative, final outline, BTIC words held along their SRAMs
      - 64 entries, way memo, 8.696 ns
-     - final, GDS, sign-off (FAIL on its missing record row alone)
+     - final, GDS, sign-off, SIGNOFF PASS (recorded run)
      - +0.421 (sign-off)
      - 0
      - +0.071 (sign-off, fast)

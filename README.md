@@ -24,7 +24,7 @@ floorplan, clocking and budgets), *Instruction cache interface* (what is seen at
 and registers), *Integration notes*, *Design review*, *Instruction cache
 microarchitecture*, *Peripheral units of the instruction cache* and *Protocol models*.
 
-## 64-entry derivative (first pass, not signed off)
+## 64-entry derivative (first pass)
 
 `icache-b64` is the low-power stepping with `BTIC_ENTRIES` at 64, for loops with more
 taken branches than 48 entries hold (*Instruction cache specification*, section
@@ -47,9 +47,11 @@ low-power stepping's RTL with that patch, and its outline is fixed:
 
 ![The 64-entry derivative's units on its outline (make runs/icache_b64_floorplan.png)](runs/icache_b64_floorplan.png)
 
-The routed layout is in `runs/icache_b64_layout.png`. Its first sign-off run passed
-every check but `record`, which wants a run with `--record`. The spare cells, the release
-run and the derivative's power breakdown come next. Open items of the derivative:
+The routed layout is in `runs/icache_b64_layout.png`. Its sign-off run with `--record`
+on commit 813b91f gave SIGNOFF PASS (25 min, figures in `runs/signoff.csv`). This is a
+first pass without spare cells, and no release has been cut from it. The spare cells and
+the release run with its peaks of memory and disk come next. Open items of the
+derivative:
 
 * The first mutant run on the derivative's RTL left a survivor that no other revision
   showed, a constant inverted in one entry's slot-row compare, which the core's next-PC
