@@ -217,6 +217,9 @@ four-state                      RTL pass; routed netlist pass with ``scan_out`` 
                                 and fails on ``scan_out`` without that (535 samples)
 equivalence of the routed       EQUIVALENT (``make equiv-b64``, 13 s)
 netlist
+free memory and disk            at least 32,423 MB and 42,386 MB during the recorded run;
+(``resource_watch.sh``)         fails with ``RESOURCE_FLOOR_MB=1000000`` on a one-second
+                                command ("below the floor", exit 1)
 =============================== ==========================================================
 
 Releases
