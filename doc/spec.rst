@@ -1065,8 +1065,8 @@ What changes and what stays
 ================================ ============ ============ =================================
 item                             48 entries   64 entries   note
 ================================ ============ ============ =================================
-entry flops (tag, slot, counter, 1,632        2,176        34 bits an entry
-valid)
+entry flops                      1,632        2,176        tag, slot, counter and valid,
+                                                           34 bits an entry
 lookup and training comparators  2 x 48       2 x 64       29-bit group compare each
 entry clock gates                48           64           one per entry, on tag and slot
 BTIC SRAM rows in use            48 of 64     64 of 64     same two 64 x 64 SRAMs

@@ -39,19 +39,19 @@ at 8.696 ns with sign-off's wire capacitance (1.12 at the slow corner), and the 
 path into each class of the lookup's endpoints. A lookup path passes the first cells
 behind the entry flops. On the trial outline from the plan's estimate, 3,740 x 935 um:
 
-============================ ======= ========== ==========
-endpoint class               paths   placement  tree
-============================ ======= ========== ==========
-BTIC SRAM enables, addresses any     +0.582     +0.435
-                             lookup  +0.845     +0.435
+============================= ======= ========== ==========
+endpoint class                paths   placement  tree
+============================= ======= ========== ==========
+BTIC SRAM enables, addresses  any     +0.582     +0.435
+BTIC SRAM enables, addresses  lookup  +0.845     +0.435
 cache SRAM enables, addresses any     +0.596     +0.309
-                             lookup  +0.859     +0.330
-entry clock gate enables     any     +1.639     +0.719
-                             lookup  +1.805     +0.719
-memo registers               any     +0.277     +0.304
-                             lookup  +0.900     +0.741
-all endpoints                        +0.277     +0.267
-============================ ======= ========== ==========
+cache SRAM enables, addresses lookup  +0.859     +0.330
+entry clock gate enables      any     +1.639     +0.719
+entry clock gate enables      lookup  +1.805     +0.719
+memo registers                any     +0.277     +0.304
+memo registers                lookup  +0.900     +0.741
+all endpoints                         +0.277     +0.267
+============================= ======= ========== ==========
 
 Worst setup after the tree was +0.267 ns (``u_tag.valid[48][0]``), against a gate of
 -0.435 ns, so no RTL fallback was needed. As the review expected, the entry gate
@@ -68,19 +68,19 @@ side, so the die is 3,749.76 x 937.44 um (3,515,175 um2, exactly 4:1) and the co
 placement (38,667 cells, 0.651 mm2) and 52.6% on the routed DEF. The die is 3.8% larger
 than the block's 3,385,600 um2. The gate on the final outline:
 
-============================ ======= ========== ==========
-endpoint class               paths   placement  tree
-============================ ======= ========== ==========
-BTIC SRAM enables, addresses any     +0.694     +0.775
-                             lookup  +0.694     +0.775
+============================= ======= ========== ==========
+endpoint class                paths   placement  tree
+============================= ======= ========== ==========
+BTIC SRAM enables, addresses  any     +0.694     +0.775
+BTIC SRAM enables, addresses  lookup  +0.694     +0.775
 cache SRAM enables, addresses any     +0.669     +0.433
-                             lookup  +0.777     +0.636
-entry clock gate enables     any     +1.460     +0.574
-                             lookup  +1.460     +0.574
-memo registers               any     +0.379     +0.457
-                             lookup  +0.963     +0.833
-all endpoints                        +0.292     +0.292
-============================ ======= ========== ==========
+cache SRAM enables, addresses lookup  +0.777     +0.636
+entry clock gate enables      any     +1.460     +0.574
+entry clock gate enables      lookup  +1.460     +0.574
+memo registers                any     +0.379     +0.457
+memo registers                lookup  +0.963     +0.833
+all endpoints                         +0.292     +0.292
+============================= ======= ========== ==========
 
 ``make b64-gate-bad`` feeds the gate a table with one entry gate enable at -0.5 ns and
 sees it fail ("timing gate MISSED: -0.500 ns after the tree").
