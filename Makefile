@@ -30,25 +30,39 @@ include scripts/lockstep.mk
 include scripts/btic_loop.mk
 
 # Continuous integration: the function checks of the frozen RTL and of the patched copies
-# of both steppings and the 64-entry derivative, the fix's test on the frozen RTL, the short lockstep of the two
-# steppings and its runs on broken memos, the flow through global placement with its
-# equivalence proof, the early sign-off run and the floorplan check
+# of both steppings and the 64-entry derivative, side by side, the fix's test on the
+# frozen RTL, the short lockstep of the two steppings and its runs on broken memos, the
+# flow through global placement with its equivalence proof, the early sign-off run and
+# the floorplan check
 test:
 	signoff lock
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
-	$(MAKE) fix-source
-	signoff run signoff/$(DESIGN)-fix.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fix-function -j $(THREADS)
-	$(MAKE) fix-test-frozen
-	$(MAKE) lp-source lp-bench-equal
-	signoff run signoff/$(DESIGN)-lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-function -j $(THREADS)
-	$(MAKE) b64-source
-	signoff run signoff/$(DESIGN)-b64.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-b64-function -j $(THREADS)
+	$(MAKE) ci-function
+	$(MAKE) fix-test-frozen lp-bench-equal
 	$(MAKE) lockstep-short lockstep-bad
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_1_gpl.def --out build/signoff/ci-early -j $(THREADS)
 	python3 scripts/check_floorplan.py $(BUILD)/2_1_gpl.def
 	$(MAKE) four-state
+
+# The four function runs go side by side with four threads each, which keeps more of the
+# cores busy than one run at a time with eight
+CI_FUNCTION_THREADS ?= 4
+CI_FUNCTION_RUNS := base:signoff/$(DESIGN).toml fix:signoff/$(DESIGN)-fix.toml lp:signoff/$(DESIGN)-lp.toml \
+	b64:signoff/$(DESIGN)-b64.toml
+
+.PHONY: ci-function
+ci-function: fix-source lp-source b64-source
+	@mkdir -p build/signoff
+	@jobs=; for run in $(CI_FUNCTION_RUNS); do \
+		name=$${run%%:*}; config=$${run#*:}; \
+		echo "signoff run $$config --only lock,design,bench,coverage,mutants, log in build/signoff/ci-$$name-function.out"; \
+		signoff run $$config --only lock,design,bench,coverage,mutants --out build/signoff/ci-$$name-function \
+			-j $(CI_FUNCTION_THREADS) > build/signoff/ci-$$name-function.out 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for run in $(CI_FUNCTION_RUNS); do cat build/signoff/ci-$${run%%:*}-function.out; done; \
+	exit $$status
 
 # Sign-off: the whole layout, the hand-off views, the own checks and the sign-off command
 # The six revisions run in two batches of three with the cores split, because five DRC
