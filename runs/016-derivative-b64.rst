@@ -228,7 +228,7 @@ Continuous integration
 CI gained the derivative's function checks (lock, design, bench, coverage, mutants). On a
 clean clone with an empty HOME, ``.ci/run`` passed in 1,422 s with the four function runs
 one after another at eight threads, and in 890 s with them side by side at four threads
-each (commit after 0562e64). The longer BTIC run makes each mutant cost more: the
+each (commit 3a10359). The longer BTIC run makes each mutant cost more: the
 derivative's mutant check took 326 s at eight threads against about 240 s for the
 frozen RTL's.
 
