@@ -252,3 +252,18 @@ testbench to ``build/icache/lp/src/`` and applies ``parity-refetch.patch`` and t
 fix revision's, file for file, which ``make lp-bench-equal`` checks. Unlike the other
 revisions here, the low-power stepping is a new layout, built by ``make lp`` through the
 whole flow and the spare stage (``flow/lp.mk``), so it takes no ECO stage.
+
+64-entry derivative
+===================
+
+``btic64.patch`` sets ``BTIC_ENTRIES`` to 64 in ``icache.sv`` and the testbench's entry
+count in ``icache_tb_pkg.sv`` to match (*Instruction cache specification*, section
+Derivative with 64 BTIC entries). ``make b64-source`` copies the RTL and the testbench to
+``build/icache/b64/src/`` and applies ``parity-refetch.patch``, ``way-memo.patch`` and
+then ``btic64.patch``. ``design-b64.json`` names that copy for sign-off, so synthesis,
+the testbench, gate simulation and equivalence read the 64-entry design without an
+override. Like the low-power stepping it is a new layout, built by ``make b64-layout`` on
+an outline of its own (``flow/b64.mk``), and judged by ``signoff/icache-b64.toml``::
+
+    make b64-layout b64-source
+    signoff run signoff/icache-b64.toml

@@ -283,7 +283,11 @@ the fix revision's RTL every cycle (`make lockstep`, seen to fail by `make
 lockstep-bad`), the fetch pipeline model checks its memo (`make model-bad`), and `make
 check-lp-layout` runs the floorplan, scan shift, clock skew and top-metal checks on its
 layout (`make check-lp-floorplan-bad` shows the floorplan comparison failing on a moved
-pin). Each was seen to fail on a bad input. The SDC sets no
+pin). For the 64-entry derivative, `make b64-gate` holds worst setup after the clock tree
+within 5% of the period (`make b64-gate-bad`), and `make check-b64-layout` runs the
+floorplan, scan shift, clock skew, top-metal and four-state checks on its layout and
+netlist (`make check-b64-floorplan-bad` shows the floorplan check failing on a pin moved
+to the wrong edge). Each was seen to fail on a bad input. The SDC sets no
 clock-path slew limit, so no clock slew script is needed. Flat timing across a hierarchy
 does not apply, since the block is flat.
 
