@@ -38,11 +38,16 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.digest: $(SYNTH_INPUTS) FORCE
 	$(call input_digest,$(SYNTH_INPUTS),$(SYNTH) $(PLATFORM) $(SRAM_VIEWS) $(THREADS))
 
+# $(call synthesize,DESIGN_FILE,FOLDER) runs the script on the design file's RTL into FOLDER
+define synthesize
+	mkdir -p $(2)
+	rm -rf $(2)/stages
+	$(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack)|FLOW-040' $(2)/synth.log
+endef
+
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.digest
-	mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH) tools/synth.tcl design.json $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E '^(cells|registers|area|worst slack)|FLOW-040' $(SYNTH_DIR)/synth.log
+	$(call synthesize,design.json,$(SYNTH_DIR))
 
 # Equivalence with the RTL. The checker refuses paths through the build link and inputs
 # in its own folder, so each job runs in the real folder with its inputs in in/.
@@ -50,26 +55,38 @@ EQUIV_SYNTH := $(BUILD)/eqcheck/synth
 REFERENCE = $(SYNTH) ref --top $(DESIGN) $(foreach lib,$(LIBERTY),--lib $(lib))
 EQUIV_JOB = sed -e 's|@PLATFORM@|$(PLATFORM)|' -e 's|@SRAM_VIEWS@|$(SRAM_VIEWS)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml
 
-equiv: $(SYNTH_NETLIST)
-	rm -rf $(EQUIV_SYNTH) && mkdir -p $(EQUIV_SYNTH)/in
-	$(REFERENCE) -o $(EQUIV_SYNTH)/in/ref.v --findings $(EQUIV_SYNTH)/ref.findings $(RTL_FILES)
-	cp $(SYNTH_NETLIST) $(EQUIV_SYNTH)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_SYNTH)/in/stages
-	$(EQUIV_JOB) > $(EQUIV_SYNTH)/job.yaml
-	cd $$(readlink -f $(EQUIV_SYNTH)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+# $(call equiv_synthesis,FOLDER,SYNTH_FOLDER,RTL_FILES) proves the netlist in SYNTH_FOLDER
+# equal to the RTL, in FOLDER
+define equiv_synthesis
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(REFERENCE) -o $(1)/in/ref.v --findings $(1)/ref.findings $(3)
+	cp $(2)/$(DESIGN).v $(1)/in/net.v
+	cp -r $(2)/stages $(1)/in/stages
+	$(EQUIV_JOB) > $(1)/job.yaml
+	cd $$(readlink -f $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -5 run.log; exit $$status
+endef
+
+equiv: $(SYNTH_NETLIST)
+	$(call equiv_synthesis,$(EQUIV_SYNTH),$(SYNTH_DIR),$(RTL_FILES))
 
 # The placed netlist carries the stitched scan chains, whose outputs the RTL ties to 0.
 # They are taken off both sides, and the job holds scan_en at 0.
 PLACED_DEF ?= $(BUILD)/2_1_gpl.def
 EQUIV_PLACED := $(BUILD)/eqcheck/placed
 
-equiv-placed: $(SYNTH_NETLIST) $(PLACED_DEF)
-	rm -rf $(EQUIV_PLACED) && mkdir -p $(EQUIV_PLACED)/in
-	$(REFERENCE) --remove-port scan_out -o $(EQUIV_PLACED)/in/ref.v --findings $(EQUIV_PLACED)/ref.findings $(RTL_FILES)
-	DEF=$(PLACED_DEF) NETLIST=$(EQUIV_PLACED)/in/net.v DROP_PORTS=scan_out \
-		$(PNR) -no_init -exit tools/def_netlist.tcl > $(EQUIV_PLACED)/netlist.log 2>&1 || { tail -20 $(EQUIV_PLACED)/netlist.log; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACED)/in/stages
-	$(EQUIV_JOB) > $(EQUIV_PLACED)/job.yaml
-	cd $$(readlink -f $(EQUIV_PLACED)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+# $(call equiv_layout,FOLDER,DEF,SYNTH_FOLDER,RTL_FILES) proves the netlist of a placed or
+# routed DEF equal to the RTL, in FOLDER, with the hints of the synthesis in SYNTH_FOLDER
+define equiv_layout
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(REFERENCE) --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/ref.findings $(4)
+	DEF=$(2) NETLIST=$(1)/in/net.v DROP_PORTS=scan_out \
+		$(PNR) -no_init -exit tools/def_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
+	cp -r $(3)/stages $(1)/in/stages
+	$(EQUIV_JOB) > $(1)/job.yaml
+	cd $$(readlink -f $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -5 run.log; exit $$status
+endef
+
+equiv-placed: $(SYNTH_NETLIST) $(PLACED_DEF)
+	$(call equiv_layout,$(EQUIV_PLACED),$(PLACED_DEF),$(SYNTH_DIR),$(RTL_FILES))
