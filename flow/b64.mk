@@ -54,82 +54,8 @@ b64-cts: $(B64)/3_cts.odb
 b64-layout: $(B64)/6_final.gds $(B64)/6_final.v $(B64)/6_final.spef
 b64-pictures: $(B64)/2_place_layout.png $(B64)/6_final_layout.png
 
-B64_FLOORPLAN_INPUTS := $(B64_NETLIST) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS))
-B64_GLOBAL_PLACE_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(GLOBAL_PLACE_INPUTS))
-B64_PLACE_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(PLACE_INPUTS))
-B64_CTS_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(CTS_INPUTS))
-B64_ROUTE_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(ROUTE_INPUTS))
-B64_FINAL_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(FINAL_INPUTS))
-B64_GDS_INPUTS := $(patsubst $(BUILD)/%,$(B64)/%,$(GDS_INPUTS))
-
-$(B64)/1_floorplan.digest: $(B64_FLOORPLAN_INPUTS) FORCE
-	$(call input_digest,$(B64_FLOORPLAN_INPUTS))
-
-$(B64)/2_1_gpl.digest: $(B64_GLOBAL_PLACE_INPUTS) FORCE
-	$(call input_digest,$(B64_GLOBAL_PLACE_INPUTS))
-
-$(B64)/2_place.digest: $(B64_PLACE_INPUTS) FORCE
-	$(call input_digest,$(B64_PLACE_INPUTS))
-
-$(B64)/3_cts.digest: $(B64_CTS_INPUTS) FORCE
-	$(call input_digest,$(B64_CTS_INPUTS),$(FINISH_ENV))
-
-$(B64)/5_fill.digest: $(B64_ROUTE_INPUTS) FORCE
-	$(call input_digest,$(B64_ROUTE_INPUTS),$(FINISH_ENV))
-
-$(B64)/6_final.digest: $(B64_FINAL_INPUTS) FORCE
-	$(call input_digest,$(B64_FINAL_INPUTS),$(FINISH_ENV))
-
-$(B64)/6_final_gds.digest: $(B64_GDS_INPUTS) FORCE
-	$(call input_digest,$(B64_GDS_INPUTS),$(FINISH_ENV))
-
-$(B64)/1_floorplan.odb: $(B64)/1_floorplan.digest
-	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
-
-$(B64)/2_1_gpl.odb: $(B64)/2_1_gpl.digest
-	$(call layout_stage,flow/global_place.tcl,2_1_gpl)
-
-$(B64)/2_place.odb: $(B64)/2_place.digest
-	$(call layout_stage,flow/place.tcl,2_place)
-	@cat $(B64)/reports/2_place_utilization.rpt
-	@head -2 $(B64)/reports/2_place_slack_115.rpt
-	@head -2 $(B64)/reports/2_place_slack_115_global_route.rpt
-
-$(B64)/1_floorplan.def: $(B64)/1_floorplan.odb ;
-$(B64)/2_1_gpl.def $(B64)/scan_chains.txt: $(B64)/2_1_gpl.odb ;
-$(B64)/2_place.def: $(B64)/2_place.odb ;
-
-$(B64)/3_cts.odb: $(B64)/3_cts.digest
-	rm -f $@ $(@:.odb=.def)
-	$(call finish_stage,flow/cts.tcl,3_cts)
-	@head -12 $(B64)/reports/3_cts.rpt
-
-$(B64)/5_fill.odb: $(B64)/5_fill.digest
-	rm -f $@ $(B64)/4_1_groute.odb $(B64)/4_route.odb
-	$(call finish_stage,flow/route.tcl,4_route)
-	@cat $(B64)/reports/4_route.rpt
-	@grep -E '^(clk period|worst slack)' $(B64)/reports/5_fill_slack.rpt
-
-$(B64)/6_final.odb: $(B64)/6_final.digest
-	rm -f $@
-	$(call finish_stage,flow/finish.tcl,6_final)
-
-$(B64)/3_cts.def: $(B64)/3_cts.odb ;
-$(B64)/4_route.odb $(B64)/4_1_groute.odb $(B64)/5_fill.def: $(B64)/5_fill.odb ;
-$(B64)/6_final.def $(B64)/6_final.v $(B64)/6_final.spef: $(B64)/6_final.odb ;
-
-$(B64)/6_final.gds: $(B64)/6_final_gds.digest
-	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(B64)/6_final.def $@
-
-$(B64)/2_place_layout.png: $(B64)/2_place.def flow/picture.tcl
-	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(B64)/2_place PICTURE_DEMAND=1 \
-		$(PICTURE_TOOL) flow/picture.tcl > $(B64)/logs/2_place_picture.log 2>&1
-	test -s $@ && test -s $(B64)/2_place_rudy.png
-
-$(B64)/6_final_layout.png: $(B64)/6_final.def flow/picture.tcl
-	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(B64)/6_final PICTURE_DEMAND=0 \
-		$(PICTURE_TOOL) flow/picture.tcl > $(B64)/logs/6_final_picture.log 2>&1
-	test -s $@
+# Stages of release 1.0 on the derivative's netlist and databases
+$(eval $(call layout_revision,$(B64),$(B64_NETLIST)))
 
 # Timing gate before the outline is fixed: every endpoint's setup slack at placement and
 # after the tree, at 8.696 ns with sign-off's wire capacitance, and the worst path of each

@@ -150,3 +150,77 @@ $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.odb ;
 
 $(ECO)/6_final.gds: $(BUILD)/eco_gds.digest
 	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(ECO)/6_final.def $@
+
+# Whole flow of a revision built from its own netlist: $(call layout_revision,FOLDER,NETLIST)
+# gives FOLDER the stages of release 1.0, each on the databases in FOLDER. The revision's
+# settings (LAYOUT_ENV, FINISH_ENV, logs and reports) are target-specific variables of FOLDER.
+define layout_revision
+$(1)/1_floorplan.digest: $(2) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS)) FORCE
+	$$(call input_digest,$(2) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS)))
+
+$(1)/2_1_gpl.digest: $(patsubst $(BUILD)/%,$(1)/%,$(GLOBAL_PLACE_INPUTS)) FORCE
+	$$(call input_digest,$(patsubst $(BUILD)/%,$(1)/%,$(GLOBAL_PLACE_INPUTS)))
+
+$(1)/2_place.digest: $(patsubst $(BUILD)/%,$(1)/%,$(PLACE_INPUTS)) FORCE
+	$$(call input_digest,$(patsubst $(BUILD)/%,$(1)/%,$(PLACE_INPUTS)))
+
+$(1)/3_cts.digest: $(patsubst $(BUILD)/%,$(1)/%,$(CTS_INPUTS)) FORCE
+	$$(call input_digest,$(patsubst $(BUILD)/%,$(1)/%,$(CTS_INPUTS)),$$(FINISH_ENV))
+
+$(1)/5_fill.digest: $(patsubst $(BUILD)/%,$(1)/%,$(ROUTE_INPUTS)) FORCE
+	$$(call input_digest,$(patsubst $(BUILD)/%,$(1)/%,$(ROUTE_INPUTS)),$$(FINISH_ENV))
+
+$(1)/6_final.digest: $(patsubst $(BUILD)/%,$(1)/%,$(FINAL_INPUTS)) FORCE
+	$$(call input_digest,$(patsubst $(BUILD)/%,$(1)/%,$(FINAL_INPUTS)),$$(FINISH_ENV))
+
+$(1)/6_final_gds.digest: $(patsubst $(BUILD)/%,$(1)/%,$(GDS_INPUTS)) FORCE
+	$$(call input_digest,$(patsubst $(BUILD)/%,$(1)/%,$(GDS_INPUTS)),$$(FINISH_ENV))
+
+$(1)/1_floorplan.odb: $(1)/1_floorplan.digest
+	$$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+
+$(1)/2_1_gpl.odb: $(1)/2_1_gpl.digest
+	$$(call layout_stage,flow/global_place.tcl,2_1_gpl)
+
+$(1)/2_place.odb: $(1)/2_place.digest
+	$$(call layout_stage,flow/place.tcl,2_place)
+	@cat $(1)/reports/2_place_utilization.rpt
+	@head -2 $(1)/reports/2_place_slack_115.rpt
+	@head -2 $(1)/reports/2_place_slack_115_global_route.rpt
+
+$(1)/1_floorplan.def: $(1)/1_floorplan.odb ;
+$(1)/2_1_gpl.def $(1)/scan_chains.txt: $(1)/2_1_gpl.odb ;
+$(1)/2_place.def: $(1)/2_place.odb ;
+
+$(1)/3_cts.odb: $(1)/3_cts.digest
+	rm -f $$@ $$(@:.odb=.def)
+	$$(call finish_stage,flow/cts.tcl,3_cts)
+	@head -12 $(1)/reports/3_cts.rpt
+
+$(1)/5_fill.odb: $(1)/5_fill.digest
+	rm -f $$@ $(1)/4_1_groute.odb $(1)/4_route.odb
+	$$(call finish_stage,flow/route.tcl,4_route)
+	@cat $(1)/reports/4_route.rpt
+	@grep -E '^(clk period|worst slack)' $(1)/reports/5_fill_slack.rpt
+
+$(1)/6_final.odb: $(1)/6_final.digest
+	rm -f $$@
+	$$(call finish_stage,flow/finish.tcl,6_final)
+
+$(1)/3_cts.def: $(1)/3_cts.odb ;
+$(1)/4_route.odb $(1)/4_1_groute.odb $(1)/5_fill.def: $(1)/5_fill.odb ;
+$(1)/6_final.def $(1)/6_final.v $(1)/6_final.spef: $(1)/6_final.odb ;
+
+$(1)/6_final.gds: $(1)/6_final_gds.digest
+	$$(FINISH_ENV) $$(PYTHON_EXE) flow/gds.py $(1)/6_final.def $$@
+
+$(1)/2_place_layout.png: $(1)/2_place.def flow/picture.tcl
+	$$(LAYOUT_ENV) PICTURE_DEF=$$< PICTURE_STEM=$(1)/2_place PICTURE_DEMAND=1 \
+		$$(PICTURE_TOOL) flow/picture.tcl > $(1)/logs/2_place_picture.log 2>&1
+	test -s $$@ && test -s $(1)/2_place_rudy.png
+
+$(1)/6_final_layout.png: $(1)/6_final.def flow/picture.tcl
+	$$(LAYOUT_ENV) PICTURE_DEF=$$< PICTURE_STEM=$(1)/6_final PICTURE_DEMAND=0 \
+		$$(PICTURE_TOOL) flow/picture.tcl > $(1)/logs/6_final_picture.log 2>&1
+	test -s $$@
+endef

@@ -60,86 +60,8 @@ lp-layout: $(LP)/6_final.gds $(LP)/6_final.v $(LP)/6_final.spef
 lp: $(LP_SPARE)/6_final.gds $(LP_SPARE)/6_final.v $(LP_SPARE)/6_final.spef
 lp-pictures: $(LP)/2_place_layout.png $(LP)/6_final_layout.png
 
-# Stage inputs are those of release 1.0 with the stepping's netlist and databases
-LP_FLOORPLAN_INPUTS := $(LP_NETLIST) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS))
-LP_GLOBAL_PLACE_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(GLOBAL_PLACE_INPUTS))
-LP_PLACE_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(PLACE_INPUTS))
-LP_CTS_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(CTS_INPUTS))
-LP_ROUTE_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(ROUTE_INPUTS))
-LP_FINAL_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(FINAL_INPUTS))
-LP_GDS_INPUTS := $(patsubst $(BUILD)/%,$(LP)/%,$(GDS_INPUTS))
-
-$(LP)/1_floorplan.digest: $(LP_FLOORPLAN_INPUTS) FORCE
-	$(call input_digest,$(LP_FLOORPLAN_INPUTS))
-
-$(LP)/2_1_gpl.digest: $(LP_GLOBAL_PLACE_INPUTS) FORCE
-	$(call input_digest,$(LP_GLOBAL_PLACE_INPUTS))
-
-$(LP)/2_place.digest: $(LP_PLACE_INPUTS) FORCE
-	$(call input_digest,$(LP_PLACE_INPUTS))
-
-$(LP)/3_cts.digest: $(LP_CTS_INPUTS) FORCE
-	$(call input_digest,$(LP_CTS_INPUTS),$(FINISH_ENV))
-
-$(LP)/5_fill.digest: $(LP_ROUTE_INPUTS) FORCE
-	$(call input_digest,$(LP_ROUTE_INPUTS),$(FINISH_ENV))
-
-$(LP)/6_final.digest: $(LP_FINAL_INPUTS) FORCE
-	$(call input_digest,$(LP_FINAL_INPUTS),$(FINISH_ENV))
-
-$(LP)/6_final_gds.digest: $(LP_GDS_INPUTS) FORCE
-	$(call input_digest,$(LP_GDS_INPUTS),$(FINISH_ENV))
-
-# Floorplan, global placement with the scan chains, placement
-$(LP)/1_floorplan.odb: $(LP)/1_floorplan.digest
-	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
-
-$(LP)/2_1_gpl.odb: $(LP)/2_1_gpl.digest
-	$(call layout_stage,flow/global_place.tcl,2_1_gpl)
-
-$(LP)/2_place.odb: $(LP)/2_place.digest
-	$(call layout_stage,flow/place.tcl,2_place)
-	@cat $(LP)/reports/2_place_utilization.rpt
-	@head -2 $(LP)/reports/2_place_slack_115.rpt
-	@head -2 $(LP)/reports/2_place_slack_115_global_route.rpt
-
-$(LP)/1_floorplan.def: $(LP)/1_floorplan.odb ;
-$(LP)/2_1_gpl.def $(LP)/scan_chains.txt: $(LP)/2_1_gpl.odb ;
-$(LP)/2_place.def: $(LP)/2_place.odb ;
-
-# Clock trees, route and fill, final database and GDS
-$(LP)/3_cts.odb: $(LP)/3_cts.digest
-	rm -f $@ $(@:.odb=.def)
-	$(call finish_stage,flow/cts.tcl,3_cts)
-	@head -12 $(LP)/reports/3_cts.rpt
-
-$(LP)/5_fill.odb: $(LP)/5_fill.digest
-	rm -f $@ $(LP)/4_1_groute.odb $(LP)/4_route.odb
-	$(call finish_stage,flow/route.tcl,4_route)
-	@cat $(LP)/reports/4_route.rpt
-	@grep -E '^(clk period|worst slack)' $(LP)/reports/5_fill_slack.rpt
-
-$(LP)/6_final.odb: $(LP)/6_final.digest
-	rm -f $@
-	$(call finish_stage,flow/finish.tcl,6_final)
-
-$(LP)/3_cts.def: $(LP)/3_cts.odb ;
-$(LP)/4_route.odb $(LP)/4_1_groute.odb $(LP)/5_fill.def: $(LP)/5_fill.odb ;
-$(LP)/6_final.def $(LP)/6_final.v $(LP)/6_final.spef: $(LP)/6_final.odb ;
-
-$(LP)/6_final.gds: $(LP)/6_final_gds.digest
-	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(LP)/6_final.def $@
-
-# Pictures of the placement, with its wiring demand, and of the routed block
-$(LP)/2_place_layout.png: $(LP)/2_place.def flow/picture.tcl
-	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(LP)/2_place PICTURE_DEMAND=1 \
-		$(PICTURE_TOOL) flow/picture.tcl > $(LP)/logs/2_place_picture.log 2>&1
-	test -s $@ && test -s $(LP)/2_place_rudy.png
-
-$(LP)/6_final_layout.png: $(LP)/6_final.def flow/picture.tcl
-	$(LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(LP)/6_final PICTURE_DEMAND=0 \
-		$(PICTURE_TOOL) flow/picture.tcl > $(LP)/logs/6_final_picture.log 2>&1
-	test -s $@
+# Stages of release 1.0 on the stepping's netlist and databases
+$(eval $(call layout_revision,$(LP),$(LP_NETLIST)))
 
 # Spare stage at 115 MHz
 # The spare revision's rule on the routed stepping: cell slack from sign-off's
