@@ -256,9 +256,10 @@ Replacement
 Allocation never holds one group and slot in two entries, because a new entry is taken
 only when no entry matches, and a re-allocation reuses the matching one. The victim is
 the lowest invalid entry if there is one, otherwise the entry named by a round-robin
-pointer, which advances on every allocation of a new entry. With ``BTIC_ENTRIES`` below
-64 only that many entries exist, and the rows of the BTIC SRAMs above them are never
-used.
+pointer, which advances on every allocation of a new entry. The pointer moves when the
+victim is chosen, so an allocation that is cancelled before its write still moves it.
+With ``BTIC_ENTRIES`` below 64 only that many entries exist, and the rows of the BTIC
+SRAMs above them are never used.
 
 A parity error in either BTIC word, found in stage S, invalidates the entry and is
 counted like any other parity error, with the line of the entry's target in ERR_ADDR.
