@@ -232,6 +232,32 @@ each (commit 3a10359). The longer BTIC run makes each mutant cost more: the
 derivative's mutant check took 326 s at eight threads against about 240 s for the
 frozen RTL's.
 
+Whole sign-off in two batches
+-----------------------------
+
+``make signoff`` on a clean clone of commit 7c7d25d rebuilt every layout from its
+committed files and ran the six sign-offs in two batches of three with five threads
+each. It ended with exit status 0 after 6,323 s (105 min), about half of it in the
+batches:
+
+=========== ======================================================== ====================
+revision    verdict                                                  batch
+=========== ======================================================== ====================
+base        SIGNOFF PASS (29 passed)                                 1
+eco         SIGNOFF OPEN on ``frozen`` alone (its ``tool:`` row)     1
+spare       SIGNOFF PASS (30 passed)                                 1
+fix         SIGNOFF PASS (30 passed)                                 2
+lp          SIGNOFF PASS (30 passed)                                 2
+b64         SIGNOFF PASS (30 passed, ``record`` among them)          2
+=========== ======================================================== ====================
+
+``lock`` was not applicable in the clone, which has no locked limits beside it. The
+derivative's figures came out equal to the recorded ones. ``scripts/resource_watch.sh``
+kept at least 13,862 MB of memory and 59,762 MB of disk free in the first batch, and
+9,461 MB and 55,087 MB in the second, against the 5 GB floor. The layout template of
+commit 537bcb8 came after this run. It gives the same stage digests, so the run stands
+for it.
+
 Releases
 --------
 
@@ -245,8 +271,8 @@ script with neither variable set.
 Not done
 --------
 
-* The spare stage, the release run with its peaks of memory and disk, and the
-  derivative's power breakdown are the next job.
+* The spare stage of the derivative and a release run (``--release``) are the next
+  job.
 * The extra DRC rule sets have not run on the derivative's GDS.
 * The clock-raise revision's ``frozen`` row was tried again with signoff 1.6d (``--only
   frozen``) and gives the same refusal, "frozen.start is the final layout itself".

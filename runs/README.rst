@@ -245,3 +245,12 @@ it is committed as written.
      - 0
      - 0 (main deck), 0 router markers
      - 0.651
+   * - 016 whole sign-off of six revisions in two batches
+     - 48 entries (five revisions) and 64 entries
+     - sign-off, SIGNOFF PASS (base, spare, fix, lp, b64), OPEN (eco, frozen)
+     - +0.709 / +0.315 / +0.705 / +0.310 / +0.402 / +0.421 (sign-off)
+     - 0
+     - +0.026 / +0.026 / +0.027 / +0.027 / +0.072 / +0.071 (sign-off, fast)
+     - 0
+     - 0 (main deck; extra sets left out)
+     - \-

@@ -48,10 +48,13 @@ low-power stepping's RTL with that patch, and its outline is fixed:
 ![The 64-entry derivative's units on its outline (make runs/icache_b64_floorplan.png)](runs/icache_b64_floorplan.png)
 
 The routed layout is in `runs/icache_b64_layout.png`. Its sign-off run with `--record`
-on commit 813b91f gave SIGNOFF PASS (25 min, figures in `runs/signoff.csv`). This is a
-first pass without spare cells, and no release has been cut from it. The spare cells and
-the release run with its peaks of memory and disk come next. Open items of the
-derivative:
+on commit 813b91f gave SIGNOFF PASS (25 min, figures in `runs/signoff.csv`). `make
+signoff` on a clean clone of 7c7d25d then rebuilt everything and ran all six sign-offs in
+two batches in 105 min: base, spare, fix, low-power and the derivative SIGNOFF PASS, the
+clock raise OPEN on its `tool:` row, with at least 9.5 GB of memory and 55 GB of disk
+free throughout (run record 016). This is a first pass without spare cells, and no
+release has been cut from it. The spare cells and a release run come next. Open items of
+the derivative:
 
 * The first mutant run on the derivative's RTL left a survivor that no other revision
   showed, a constant inverted in one entry's slot-row compare, which the core's next-PC
