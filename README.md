@@ -175,9 +175,9 @@ Open items and known limits:
   (*Instruction cache specification*, section Setup repair margins). Its margins stay, so
   that release 1.0 still rebuilds. `make reports` and the Liberty views read each flow's
   nominal SPEF.
-* `make signoff` runs the five sign-offs side by side. While their DRC runs overlapped,
-  about 1 GB of the build machine's 47 GB stayed free (run record 015), so a smaller
-  machine must run them in turn.
+* At release 1.3, `make signoff` ran the five sign-offs side by side, and while their
+  DRC runs overlapped about 1 GB of the build machine's 47 GB stayed free (run record
+  015). It now runs six in two batches of three (see the derivative's section above).
 * The known limitations of the design are listed in *Instruction cache specification*,
   section Known limitations.
 
