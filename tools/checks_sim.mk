@@ -17,3 +17,8 @@ LOCKSTEP_SIMULATOR = $(SIM) -nospecify +define+FUNCTIONAL --threads 1 --build-th
 # Directed BTIC loop of the testbench on the patched copies (scripts/btic_loop.mk), argument
 # file last. One simulation thread and one build thread a run, so that the runs go side by side.
 BTIC_LOOP_SIMULATOR = $(SIM) -nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --seed 1 --top icache_tb -f
+
+# BTIC bubble check (scripts/btic_bubble.mk): the testbench with the port monitor of
+# tests/bubble/ bound in, argument file last. One simulation thread and one build thread a
+# run, so that the runs go side by side.
+BTIC_BUBBLE_SIMULATOR = $(SIM) -nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --seed 1 --top icache_tb -f
