@@ -28,17 +28,20 @@ include models/model.mk
 include scripts/checks.mk
 include scripts/lockstep.mk
 include scripts/btic_loop.mk
+include scripts/btic_bubble.mk
 
 # Continuous integration: the function checks of the frozen RTL and of the patched copies
 # of both steppings and the 64-entry derivative, side by side, the fix's test on the
 # frozen RTL, the short lockstep of the two steppings and its runs on broken memos, the
-# flow through global placement with its equivalence proof, the early sign-off run and
+# BTIC bubble check on the low-power and derivative RTL,
+# the flow through global placement with its equivalence proof, the early sign-off run and
 # the floorplan check
 test:
 	signoff lock
 	$(MAKE) ci-function
 	$(MAKE) fix-test-frozen lp-bench-equal
 	$(MAKE) lockstep-short lockstep-bad
+	$(MAKE) btic-bubble btic-bubble-bad
 	$(MAKE) ci-flow
 	$(MAKE) equiv-placed
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/2_1_gpl.def --out build/signoff/ci-early -j $(THREADS)

@@ -259,11 +259,22 @@ whole flow and the spare stage (``flow/lp.mk``), so it takes no ECO stage.
 ``btic64.patch`` sets ``BTIC_ENTRIES`` to 64 in ``icache.sv`` and the testbench's entry
 count in ``icache_tb_pkg.sv`` to match (*Instruction cache specification*, section
 Derivative with 64 BTIC entries). ``make b64-source`` copies the RTL and the testbench to
-``build/icache/b64/src/`` and applies ``parity-refetch.patch``, ``way-memo.patch`` and
-then ``btic64.patch``. ``design-b64.json`` names that copy for sign-off, so synthesis,
+``build/icache/b64/src/`` and applies ``parity-refetch.patch``, ``way-memo.patch``,
+``btic64.patch`` and then ``btic-bubble.patch``. ``design-b64.json`` names that copy for sign-off, so synthesis,
 the testbench, gate simulation and equivalence read the 64-entry design without an
 override. Like the low-power stepping it is a new layout, built by ``make b64-layout`` on
 an outline of its own (``flow/b64.mk``), and judged by ``signoff/icache-b64.toml``::
 
     make b64-layout b64-source
     signoff run signoff/icache-b64.toml
+
+``btic-bubble.patch`` removes a lost cycle behind a predicted branch. The stepping reads the
+BTIC for every hit, even when the throttle keeps the cache read back. When L0 and L1 are
+both busy two cycles later, the BTIC group is replayed from its target through the cache
+SRAMs, and with groups of more than two instructions the target then reaches the port one
+or two cycles after its branch. In the derivative a hit without room keeps its BTIC row in
+a register and reads both BTIC SRAMs once the throttle has room, under the same registered
+rule as a cache read. No cache read is issued while the row is held, so nothing else is
+looked up, and a new entry is not written over the held row before its read. A redirect, a
+restart from align or stage S, or a halt drops the held row. ``make btic-bubble`` checks
+the result at the ports.

@@ -261,6 +261,7 @@ and the layout platform through `FLOW_HOME`.
 | `make power-breakdown` | sign-off's workload power of the base, fix, low-power and 64-entry revisions by group (`make check-power-breakdown-bad` shows it failing on a listing without a tag SRAM) |
 | `make b64-layout` | the 64-entry derivative: the patched copy (`make b64-source`), its synthesis and the whole flow on its own outline (`flow/b64.mk`); `make b64-gate` is the timing gate after the tree (`make b64-gate-bad` shows it failing), `make equiv-b64-synth` and `make equiv-b64` prove it, `make check-b64-layout` runs the own layout checks on it (`make check-b64-floorplan-bad` shows the floorplan check failing on a moved pin), `make check-b64-views` checks its views |
 | `make btic-loop` | a directed loop of 56 and 64 taken branches on the low-power and the derivative's RTL, with cycles and predicted branches per pass |
+| `make btic-bubble` | cycles in which a predicted taken branch waits at the port for its target, on the workload and on directed loops of 16-bit, 32-bit and mixed code, low-power and derivative RTL; the derivative must have none (`make btic-bubble-bad` shows the check failing on the low-power stepping) |
 | `make model` | the two Murphi models of the refill protocol and the fetch pipeline, with the way memo (outside CI); `make model-bad` runs three broken memos |
 
 `tb/run.sh` runs the testbench in Verilator or in the four-state simulator.
