@@ -317,6 +317,15 @@ A replay drops the groups in S and A and writes the S group's address into the n
 register, so the read is issued again in the next cycle. The S group goes into L0 when L0 is
 empty or done in that cycle, or into L1 when L1 is empty; otherwise it is replayed.
 
+The BTIC read of a hit does not look at the throttle, so a BTIC group can reach S while
+L0 and L1 are both busy, and its replay through the cache leaves the port empty for a
+cycle or two behind the branch when groups hold more than two instructions. The 64-entry
+derivative holds the hit's row instead (``held`` in ``icache_btic``) and reads both BTIC
+SRAMs once the throttle is off. The room term sits on the AND that already gates the BTIC
+read, and the held row is one more input on the allocation side of the SRAM address mux,
+so the lookup path grows by one gate input at most (*Instruction cache specification*, section Held BTIC
+read).
+
 A waiting fetch issues again once the refill is idle, or once the fill buffer holds the
 waiting group's line with that group ready or faulted. A miss found while L1 holds a group is
 retried but never sent to AXI, because L1 may hold a jump, a BTIC hit or a fault that align

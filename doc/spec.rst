@@ -1125,17 +1125,65 @@ A trial outline of 3,740 x 935 um from the plan's estimate placed the derivative
 names it once, in ``flow/b64.mk`` (``DIE_WIDTH`` and ``DIE_HEIGHT``), and the floorplan
 script re-spaces the SRAM rows, pairs, windows, pins and supply grid of release 1.0 to it.
 
-The BTIC's two word registers (target and instruction, 64 flops each) are held to five
+The BTIC's two word registers (target and instruction, 64 flops each) are held to seven
 rows along their SRAM's pin edge, as the way capture registers are. Left free at 64
 entries, they gathered with the parity trees behind them at the inner corner of the
-pair, and global routing overflowed two gcells there. The other revisions keep the
-placement of release 1.0.
+pair, and global routing overflowed two gcells there. Five rows served the first pass.
+With the held BTIC read (below) the netlist changed and one gcell overflowed after repair at
+the upper SRAM's inner corner, where the capture buffer's wires to the SRAM's write data
+turn round it, so the rows went to seven, which spreads those wires over a taller band
+(run record "Release 1.4"). The other revisions keep the placement of release 1.0.
+
+Held BTIC read
+--------------
+
+A BTIC hit in stage A reads both BTIC SRAMs at once in the stepping, even when the
+throttle keeps the cache read of that cycle back. Two cycles later the BTIC group may
+find L0 and L1 both busy, and it is then replayed from its target through the cache
+SRAMs, which costs stages A and S again. With groups of more than two instructions the
+queue runs dry first, and the port is empty for one cycle behind the predicted branch,
+or two when the target is a 32-bit instruction that starts in slot 3 and the replay has
+to read its upper half from the next group.
+
+In the derivative a hit that finds the throttle on keeps its 6-bit row in a register
+and reads both BTIC SRAMs once the throttle is off, so the BTIC group takes its place in
+the pipeline under the same rule as a cache group. While a row is held no cache read is
+issued and nothing else is looked up, the group's fall-through waits in the stage A
+address, and a training write does not go to the held row before its read. A redirect,
+a restart from align or stage S, or a halt drops the held row. The hit itself goes to
+stage S with its group as before, so prediction, training and the fall-through after a
+BTIC parity error do not change, and ``instr_ready`` reaches no new register. The change
+is ``eco/btic-bubble.patch``, applied after ``eco/btic64.patch``.
+
+``make btic-bubble`` counts the cycles in which ``instr_ready`` and ``fetch_req`` are
+high, no slot is valid, and the last instruction presented was a predicted taken branch
+whose target has not come. Waits behind direct jumps, which align follows, are counted
+apart, and a wait that ends at the branch's own fall-through (a BTIC parity error) is
+dropped. It runs the workload and eight seeds each of directed loops of 16-bit, 32-bit
+and mixed code on the low-power and the derivative's RTL:
+
+=============== ============== ================= ================= ===================
+RTL             loops          instructions      bubbles           cycles lost per
+                                                                   1,000 instructions
+=============== ============== ================= ================= ===================
+low-power       16-bit         68,554            208               3.03
+low-power       mixed          46,680            19                0.81
+low-power       32-bit         35,001            0                 0
+low-power       workload       14,599            0                 0
+derivative      every run      same as above     0                 0
+=============== ============== ================= ================= ===================
+
+The derivative must have none, and ``make btic-bubble-bad`` shows the check failing on
+the low-power stepping. The released revisions keep their RTL and carry the bubble as a
+known limitation (see Known limitations).
 
 RTL freeze and outline of the derivative
 ----------------------------------------
 
-The derivative's RTL is frozen at the low-power stepping's RTL with ``eco/btic64.patch``.
-Its outline is fixed with it:
+The derivative's RTL is frozen at the low-power stepping's RTL with ``eco/btic64.patch``
+and ``eco/btic-bubble.patch``. The second came after the freeze, because the bubble
+check failed on the frozen derivative, and synthesis, equivalence, the timing gate and
+the layout ran again before its spare stage. The outline did not change:
 
 ================================ =====================================================
 item                             value
@@ -1169,6 +1217,13 @@ Known limitations
   only the first branch of a group, only within the neighbouring 8 KB regions, and
   never a 32-bit branch that begins in slot 3) is followed only once its own group is
   split.
+* In every revision but the derivative, a BTIC group that L0 and L1 cannot take in stage
+  S is replayed from its target through the cache SRAMs. With groups of more than two
+  instructions the port can then be empty for one cycle behind a predicted taken
+  branch, or two when the target is a 32-bit instruction that starts in slot 3. The
+  low-power stepping lost 3.03 cycles per 1,000 instructions in 16-bit loops and 0.81 in
+  mixed loops, and none in 32-bit code or on the workload (``make btic-bubble``, see
+  Derivative with 64 BTIC entries, section Held BTIC read).
 * Only one burst is outstanding and there is no prefetch, so straight code that leaves
   a line misses at its end. The array writes of a fill take up to every other cycle
   from a sequential fetch that hits on other lines.
