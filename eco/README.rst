@@ -260,9 +260,9 @@ whole flow and the spare stage (``flow/lp.mk``), so it takes no ECO stage.
 count in ``icache_tb_pkg.sv`` to match (*Instruction cache specification*, section
 Derivative with 64 BTIC entries). ``make b64-source`` copies the RTL and the testbench to
 ``build/icache/b64/src/`` and applies ``parity-refetch.patch``, ``way-memo.patch``,
-``btic64.patch`` and then ``btic-bubble.patch``. ``design-b64.json`` names that copy for sign-off, so synthesis,
-the testbench, gate simulation and equivalence read the 64-entry design without an
-override. Like the low-power stepping it is a new layout, built by ``make b64-layout`` on
+``btic64.patch``, ``btic-bubble.patch`` and then ``btic-pointer.patch``.
+``design-b64.json`` names that copy for sign-off, so synthesis, the testbench, gate
+simulation and equivalence read the 64-entry design without an override. Like the low-power stepping it is a new layout, built by ``make b64-layout`` on
 an outline of its own (``flow/b64.mk``), and judged by ``signoff/icache-b64.toml``::
 
     make b64-layout b64-source
@@ -278,3 +278,9 @@ rule as a cache read. No cache read is issued while the row is held, so nothing 
 looked up, and a new entry is not written over the held row before its read. A redirect, a
 restart from align or stage S, or a halt drops the held row. ``make btic-bubble`` checks
 the result at the ports.
+
+``btic-pointer.patch`` mends erratum BTIC-1 in the derivative. The round-robin pointer of
+the BTIC moved only when an allocation got through its third training cycle, so a redirect
+or INVALIDATE in the second or third cycle cancelled the allocation without moving it,
+against the specification's replacement rule. The patch moves the pointer from a flop set
+by the victim choice in the second cycle, as the replacement case of run 4 expects.

@@ -71,10 +71,10 @@ index df40ef8..75f9d56 100644
    assign start = start_parity | ((state == REFILL_IDLE) & ~write_pending & ~parity_pending & fetch_req & miss_request);
    assign start_group = start_parity ? parity_pending_group : miss_group;
 diff --git a/tb/README.rst b/tb/README.rst
-index 5a56eb3..b4cf25d 100644
+index 63e4426..61724bf 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -128,7 +128,8 @@ Runs
+@@ -148,7 +148,8 @@
                                                    miss's victim (M4); then a data error in every way of every
                                                    set, set 0 with the park loop moved to set 1, each read
                                                    again while its refetch waits behind a burst held at its
@@ -84,7 +84,7 @@ index 5a56eb3..b4cf25d 100644
  7   ``+test=axi_error +seed=1``                   SLVERR and DECERR on each beat of the wrap, a refetch after
                                                    each fault, slow beats under the handler's redirect (M3), each
                                                    failed line visited whole afterwards (exactly one more burst),
-@@ -164,6 +165,13 @@ Runs
+@@ -184,6 +185,13 @@
                                                    ``instr_ready`` high 35% of the time, long stalls and slow AXI
  === ============================================= =============================================================
  
@@ -98,7 +98,7 @@ index 5a56eb3..b4cf25d 100644
  Runs 9 and 10 cannot start the cache from a random state in Verilator. The four-state
  simulator runs them so with ``START_STATE``.
  
-@@ -189,5 +197,8 @@ The bench does not check:
+@@ -249,5 +257,8 @@
  * scan: ``scan_en``, ``test_mode`` and ``scan_in`` stay 0,
  * unknown values in Verilator, which has two states, so those checks act in the
    simulator only,
@@ -108,10 +108,10 @@ index 5a56eb3..b4cf25d 100644
  * ``BTIC_ENTRIES`` other than its default. The BTIC runs assume no size within 48 to 64,
    but only the default is built.
 diff --git a/tb/icache_tb.sv b/tb/icache_tb.sv
-index f939242..d7cf2c8 100644
+index 05d2f7e..e8b3748 100644
 --- a/tb/icache_tb.sv
 +++ b/tb/icache_tb.sv
-@@ -1459,6 +1459,111 @@ module icache_tb;
+@@ -2167,6 +2167,111 @@
      check_all_registers();
    endtask
  
@@ -223,7 +223,7 @@ index f939242..d7cf2c8 100644
    // A miss whose stream jumps from its critical group, or the next one, over a failing beat to
    // a later group of the wrap. The jump is a c.j or jal, which the cache follows itself, or a
    // taken branch that is not predicted, so the core redirects to the target. The failing beat
-@@ -2211,7 +2316,11 @@ module icache_tb;
+@@ -2919,7 +3024,11 @@
        "backpressure": test_random(1);
        "btic": test_btic();
        "straddle": test_straddle();

@@ -1,11 +1,12 @@
 # Derivative icache-b64: the low-power stepping with 64 BTIC entries, through the whole flow
-# on an outline of its own. Make applies the fix's patch, the memo's, the entry count's and
-# then the held BTIC read's to a copy of the RTL and testbench, and runs the stage scripts of
-# release 1.0 on that copy's netlist with the derivative's outline.
+# on an outline of its own. Make applies the fix's patch, the memo's, the entry count's, the
+# held BTIC read's and then the replacement pointer's to a copy of the RTL and testbench, and
+# runs the stage scripts of release 1.0 on that copy's netlist with the derivative's outline.
 
 B64 := $(BUILD)/b64
 B64_PATCH := eco/btic64.patch
 B64_BUBBLE_PATCH := eco/btic-bubble.patch
+B64_POINTER_PATCH := eco/btic-pointer.patch
 B64_DESIGN := eco/design-b64.json
 B64_SOURCE := $(B64)/src
 B64_RTL_FILES := $(addprefix $(B64_SOURCE)/,$(RTL_FILES))
@@ -14,8 +15,8 @@ B64_RTL_FILES := $(addprefix $(B64_SOURCE)/,$(RTL_FILES))
 
 b64-source: $(B64_SOURCE)/applied
 
-$(B64)/source.digest: $(FIX_PATCH) $(LP_PATCH) $(B64_PATCH) $(B64_BUBBLE_PATCH) $(RTL_FILES) $(FIX_BENCH_FILES) FORCE
-	$(call input_digest,$(FIX_PATCH) $(LP_PATCH) $(B64_PATCH) $(B64_BUBBLE_PATCH) $(RTL_FILES) $(FIX_BENCH_FILES),patch -p1)
+$(B64)/source.digest: $(FIX_PATCH) $(LP_PATCH) $(B64_PATCH) $(B64_BUBBLE_PATCH) $(B64_POINTER_PATCH) $(RTL_FILES) $(FIX_BENCH_FILES) FORCE
+	$(call input_digest,$(FIX_PATCH) $(LP_PATCH) $(B64_PATCH) $(B64_BUBBLE_PATCH) $(B64_POINTER_PATCH) $(RTL_FILES) $(FIX_BENCH_FILES),patch -p1)
 
 $(B64_SOURCE)/applied: $(B64)/source.digest
 	rm -rf $(B64_SOURCE) && mkdir -p $(B64_SOURCE)
@@ -24,6 +25,7 @@ $(B64_SOURCE)/applied: $(B64)/source.digest
 	patch -p1 -s -d $(B64_SOURCE) < $(LP_PATCH)
 	patch -p1 -s -d $(B64_SOURCE) < $(B64_PATCH)
 	patch -p1 -s -d $(B64_SOURCE) < $(B64_BUBBLE_PATCH)
+	patch -p1 -s -d $(B64_SOURCE) < $(B64_POINTER_PATCH)
 	touch $@
 
 $(B64_RTL_FILES): $(B64_SOURCE)/applied ;

@@ -1,7 +1,7 @@
-# Lockstep of the low-power stepping against the stepping (tests/lockstep/README.rst), and
-# the SRAM enables of both on the bench's workload. Included after scripts/checks.mk, whose
-# CELL_MODELS and simulator commands it uses, and after the patched copies of flow/fix.mk
-# and flow/lp.mk.
+# Lockstep of the low-power stepping against the stepping and of the derivative against the
+# stepping at 64 entries (tests/lockstep/README.rst), and the SRAM enables of both steppings on
+# the bench's workload. Included after scripts/checks.mk, whose CELL_MODELS and simulator
+# commands it uses, and after the patched copies of flow/fix.mk, flow/lp.mk and flow/b64.mk.
 
 LOCKSTEP := $(BUILD)/lockstep
 LOCKSTEP_STEP := $(LOCKSTEP)/step
@@ -17,9 +17,11 @@ LOCKSTEP_CYCLES ?= 2000000
 LOCKSTEP_SHORT_SEEDS ?= 1 2 3 4
 LOCKSTEP_SHORT_CYCLES ?= 150000
 
+LOCKSTEP_FLAGS ?=
+
 lockstep_run = env SIMULATOR='$(call LOCKSTEP_SIMULATOR,$(1))' scripts/lockstep.sh
 
-.PHONY: lockstep lockstep-short lockstep-bad lockstep-workload
+.PHONY: lockstep lockstep-short lockstep-bad lockstep-workload lockstep-b64 lockstep-b64-short
 
 # The stepping's copy with every module renamed, so that both versions elaborate in one
 # simulation and share the kit's models
@@ -30,14 +32,16 @@ $(LOCKSTEP_STEP)/applied: $(FIX_SOURCE)/applied
 	done
 	touch $@
 
-# $(call lockstep_seeds,FOLDER,SEEDS,CYCLES): one run per seed, LOCKSTEP_JOBS at a time
+# $(call lockstep_seeds,FOLDER,SEEDS,CYCLES[,REFERENCE_FILES,DESIGN_FILES]): one run per seed,
+# LOCKSTEP_JOBS at a time, of the stepping against the low-power RTL unless other files are given
 define lockstep_seeds
 rm -rf $(1) && mkdir -p $(1)
-printf '%s\n' +define+WAY_MEMO $(CELL_MODELS) $(LOCKSTEP_STEP_FILES) $(LP_RTL_FILES) $(LOCKSTEP_BENCH) > $(1)/lockstep.f
+printf '%s\n' +define+WAY_MEMO $(CELL_MODELS) $(or $(4),$(LOCKSTEP_STEP_FILES)) $(or $(5),$(LP_RTL_FILES)) $(LOCKSTEP_BENCH) \
+	> $(1)/lockstep.f
 @echo "lockstep: seeds $(2), $(3) cycles each, $(LOCKSTEP_JOBS) side by side, logs in $(1)"
 @start=$$(date +%s); status=0; \
 printf '%s\n' $(2) | xargs -P $(LOCKSTEP_JOBS) -I SEED $(call lockstep_run,lockstep_tb) $(1)/seed-SEED.log $(1)/lockstep.f \
-	+seed=SEED +cycles=$(3) || status=1; \
+	+seed=SEED +cycles=$(3) $(LOCKSTEP_FLAGS) || status=1; \
 echo "lockstep: $$(( $$(date +%s) - start )) s for all seeds"; \
 grep -h '^sram' $(1)/seed-$(firstword $(2)).log || true; \
 exit $$status
@@ -48,6 +52,35 @@ lockstep: $(LOCKSTEP_STEP)/applied $(LP_SOURCE)/applied $(LOCKSTEP_BENCH) script
 
 lockstep-short: $(LOCKSTEP_STEP)/applied $(LP_SOURCE)/applied $(LOCKSTEP_BENCH) scripts/lockstep.sh
 	$(call lockstep_seeds,$(LOCKSTEP)/short,$(LOCKSTEP_SHORT_SEEDS),$(LOCKSTEP_SHORT_CYCLES))
+
+# The derivative against a reference with its own entry count and BTIC changes, because 48
+# and 64 entries predict differently: the derivative's patches on a clean copy with the memo
+# held off, renamed as above. It is built from the patches, not from the derivative's copy,
+# so that a fault planted there is not in the reference too.
+LOCKSTEP_B64 := $(LOCKSTEP)/b64
+LOCKSTEP_B64_REFERENCE := $(LOCKSTEP_B64)/reference
+LOCKSTEP_B64_STEP := $(LOCKSTEP_B64)/step
+LOCKSTEP_B64_STEP_FILES := $(addprefix $(LOCKSTEP_B64_STEP)/,$(notdir $(RTL_FILES)))
+LOCKSTEP_B64_PATCHES := $(FIX_PATCH) $(LP_PATCH) $(B64_PATCH) $(B64_BUBBLE_PATCH) $(B64_POINTER_PATCH)
+LOCKSTEP_MEMO_OFF := s/assign memo_next_new = memo_valid_new /assign memo_next_new = 1'b0 \& memo_valid_new /
+
+$(LOCKSTEP_B64_STEP)/applied: $(LOCKSTEP_B64_PATCHES) $(RTL_FILES)
+	rm -rf $(LOCKSTEP_B64_REFERENCE) $(LOCKSTEP_B64_STEP) && mkdir -p $(LOCKSTEP_B64_REFERENCE) $(LOCKSTEP_B64_STEP)
+	cp -r rtl tb $(LOCKSTEP_B64_REFERENCE)/
+	for patch in $(LOCKSTEP_B64_PATCHES); do patch -p1 -s -d $(LOCKSTEP_B64_REFERENCE) < $$patch || exit 1; done
+	sed -i "$(LOCKSTEP_MEMO_OFF)" $(LOCKSTEP_B64_REFERENCE)/rtl/icache_fetch_addr.sv
+	grep -q "assign memo_next_new = 1'b0 & memo_valid_new " $(LOCKSTEP_B64_REFERENCE)/rtl/icache_fetch_addr.sv || \
+		{ echo "lockstep-b64: the memo of the reference is not held off"; exit 1; }
+	for file in $(RTL_FILES); do \
+		sed -E 's/\bicache(_[a-z0-9_]+)?\b/step_&/g' $(LOCKSTEP_B64_REFERENCE)/$$file > $(LOCKSTEP_B64_STEP)/$$(basename $$file) || exit 1; \
+	done
+	touch $@
+
+lockstep-b64: $(LOCKSTEP_B64_STEP)/applied $(B64_SOURCE)/applied $(LOCKSTEP_BENCH) scripts/lockstep.sh
+	$(call lockstep_seeds,$(LOCKSTEP_B64)/long,$(LOCKSTEP_SEEDS),$(LOCKSTEP_CYCLES),$(LOCKSTEP_B64_STEP_FILES),$(B64_RTL_FILES))
+
+lockstep-b64-short: $(LOCKSTEP_B64_STEP)/applied $(B64_SOURCE)/applied $(LOCKSTEP_BENCH) scripts/lockstep.sh
+	$(call lockstep_seeds,$(LOCKSTEP_B64)/short,$(LOCKSTEP_SHORT_SEEDS),$(LOCKSTEP_SHORT_CYCLES),$(LOCKSTEP_B64_STEP_FILES),$(B64_RTL_FILES))
 
 # Each patch breaks a copy of the low-power RTL, and its run must end at a port mismatch, or
 # at a memo efficiency failure for a fault that changes only the SRAM enables. The memo
