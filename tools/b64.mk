@@ -22,6 +22,6 @@ $(B64_SYNTH_NETLIST): $(B64_SYNTH_DIR)/inputs.digest $(B64_SOURCE)/applied
 equiv-b64-synth: $(B64_SYNTH_NETLIST)
 	$(call equiv_synthesis,$(EQUIV_B64_SYNTH),$(B64_SYNTH_DIR),$(B64_RTL_FILES))
 
-# The final netlist of the derivative, scan outputs dropped, against the patched RTL
-equiv-b64: $(B64)/6_final.def | $(B64_SYNTH_NETLIST)
-	$(call equiv_layout,$(EQUIV_B64),$(B64)/6_final.def,$(B64_SYNTH_DIR),$(B64_RTL_FILES))
+# The final netlist of the derivative with spares, scan outputs dropped, against the patched RTL
+equiv-b64: $(B64_SPARE)/6_final.def | $(B64_SYNTH_NETLIST)
+	$(call equiv_layout,$(EQUIV_B64),$(B64_SPARE)/6_final.def,$(B64_SYNTH_DIR),$(B64_RTL_FILES))
