@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/eco.mk
 include flow/flow.mk
 include flow/finish.mk
+include flow/signoff_spef.mk
 include flow/fix.mk
 include tools/fix.mk
 include flow/lp.mk
@@ -86,8 +87,9 @@ SIGNOFF_CONFIG_b64 := signoff/$(DESIGN)-b64.toml
 
 signoff: views check-views check-layout scan-sim four-state eco spare fix fix-source equiv-fix check-eco-patch-bad \
 		check-spare-layouts check-spare-bad eco-timing lp lp-bench-equal equiv-lp check-lp-layout \
-		check-lp-floorplan-bad lockstep lockstep-bad reports b64-layout b64-gate b64-gate-bad check-b64-layout \
-		check-b64-floorplan-bad equiv-b64-synth equiv-b64 btic-loop
+		check-lp-floorplan-bad lockstep lockstep-bad reports b64-layout b64 b64-gate b64-gate-bad check-b64-layout \
+		check-b64-floorplan-bad check-b64-spare-count-bad equiv-b64-synth equiv-b64 btic-loop btic-bubble btic-bubble-bad \
+		lockstep-b64
 	python3 scripts/check_floorplan.py $(BUILD)/2_place.def
 	@if grep -q "changed in every round so far: 0 " $(BUILD)/reports/eco*.rpt; then \
 		cmp $(BUILD)/6_final.def $(BUILD)/eco/6_final.def && echo "clock-raise revision: no cell changed, DEF equal to the 110 MHz one"; fi

@@ -61,6 +61,80 @@ b64-pictures: $(B64)/2_place_layout.png $(B64)/6_final_layout.png
 # Stages of release 1.0 on the derivative's netlist and databases
 $(eval $(call layout_revision,$(B64),$(B64_NETLIST)))
 
+# Spare stage at 115 MHz
+# The spare revision's rule on the routed derivative: cell slack from sign-off's
+# parasitics of the routed database, then the plan, the spare cells, the final database
+# and GDS.
+B64_SPARE := $(B64)/spare
+B64_SPARE_STEM := $(B64_SPARE)/6_final
+B64_SIGNOFF_SPEF := $(B64)/signoff-spef
+B64_FINAL_SPEF := $(B64_SPARE)/signoff-spef
+
+.PHONY: b64 b64-spare-handoff b64-signoff-spef
+
+b64: $(B64_SPARE)/6_final.gds $(B64_SPARE)/6_final.v $(B64_SPARE)/6_final.spef
+
+$(eval $(call signoff_extraction,$(B64_SIGNOFF_SPEF),signoff/icache-b64.toml,signoff/revision-b64.toml,signoff/icache-b64.limits.toml,$(B64)/6_final))
+
+B64_SPARE_SLACK_SPEF := $(B64_SIGNOFF_SPEF)/slow_1p08V_125C.spef
+B64_SPARE_SLACK_INPUTS := $(B64)/6_final.def $(B64_SPARE_SLACK_SPEF) flow/spare_slack.tcl $(SDC_FILES)
+B64_SPARE_PLAN_INPUTS := $(B64)/6_final.def $(B64_SPARE)/slack.tsv flow/spare_plan.py
+B64_SPARE_STAGE_INPUTS := $(B64)/6_final.def $(B64_SPARE)/plan.tcl flow/spare.tcl
+B64_SPARE_FINAL_INPUTS := $(B64_SPARE)/5_fill.def flow/finish.tcl
+B64_SPARE_GDS_INPUTS := $(B64_SPARE)/6_final.def flow/gds.py
+
+$(B64_SPARE)/slack.digest: $(B64_SPARE_SLACK_INPUTS) FORCE
+	$(call input_digest,$(B64_SPARE_SLACK_INPUTS),$(FINISH_ENV) $(B64_PERIOD))
+
+$(B64_SPARE)/plan.digest: $(B64_SPARE_PLAN_INPUTS) FORCE
+	$(call input_digest,$(B64_SPARE_PLAN_INPUTS),$(FINISH_ENV))
+
+$(B64_SPARE)/stage.digest: $(B64_SPARE_STAGE_INPUTS) FORCE
+	$(call input_digest,$(B64_SPARE_STAGE_INPUTS),$(FINISH_ENV))
+
+$(B64_SPARE)/final.digest: $(B64_SPARE_FINAL_INPUTS) FORCE
+	$(call input_digest,$(B64_SPARE_FINAL_INPUTS),$(FINISH_ENV))
+
+$(B64_SPARE)/gds.digest: $(B64_SPARE_GDS_INPUTS) FORCE
+	$(call input_digest,$(B64_SPARE_GDS_INPUTS),$(FINISH_ENV))
+
+$(B64_SPARE)/slack.tsv: $(B64_SPARE)/slack.digest
+	$(call finish_stage,flow/spare_slack.tcl,spare_slack,SPARE_FROM=$(B64)/6_final.odb \
+		SPARE_SPEF=$(B64_SPARE_SLACK_SPEF) SPARE_PERIOD=$(B64_PERIOD) SPARE_SLACK=$@)
+
+$(B64_SPARE)/plan.tcl: $(B64_SPARE)/plan.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/spare_plan.py $(B64)/6_final.def $(B64_SPARE)/slack.tsv $@ $(B64_SPARE)/plan.rpt \
+		|| { rm -f $@; exit 1; }
+
+$(B64_SPARE)/plan.rpt: $(B64_SPARE)/plan.tcl ;
+
+$(B64_SPARE)/5_fill.odb: $(B64_SPARE)/stage.digest
+	rm -f $@ $(B64_SPARE)/5_fill.def
+	$(call finish_stage,flow/spare.tcl,spare,SPARE_FROM=$(B64)/6_final.odb SPARE_PLAN=$(B64_SPARE)/plan.tcl SPARE_DIR=$(B64_SPARE))
+	@cat $(B64)/reports/spare.rpt
+
+$(B64_SPARE)/5_fill.def: $(B64_SPARE)/5_fill.odb ;
+
+$(B64_SPARE)/6_final.odb: $(B64_SPARE)/final.digest
+	rm -f $@
+	$(call finish_stage,flow/finish.tcl,spare_final,FINISH_FROM=$(B64_SPARE)/5_fill.odb FINAL=$(B64_SPARE)/6_final)
+
+$(B64_SPARE)/6_final.def $(B64_SPARE)/6_final.v $(B64_SPARE)/6_final.spef: $(B64_SPARE)/6_final.odb ;
+
+$(B64_SPARE)/6_final.gds: $(B64_SPARE)/gds.digest
+	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(B64_SPARE)/6_final.def $@
+
+# Sign-off's extraction of the layout with spares, which its views and reports read
+b64-signoff-spef: $(addprefix $(B64_FINAL_SPEF)/,$(addsuffix .spef,$(SIGNOFF_SPEF_CORNERS)))
+
+$(eval $(call signoff_extraction,$(B64_FINAL_SPEF),signoff/icache-b64.toml,signoff/revision-b64.toml,signoff/icache-b64.limits.toml,$(B64_SPARE_STEM)))
+
+# The hand-off table of the derivative's spare flops, committed: make doc/spare_flops_b64.rst
+b64-spare-handoff: doc/spare_flops_b64.rst
+
+doc/spare_flops_b64.rst: $(B64_SPARE)/6_final.def flow/spare_handoff.py
+	$(B64_FINISH_ENV) $(PYTHON_EXE) flow/spare_handoff.py $< $@ "64-entry derivative" b64-spare-handoff
+
 # Timing gate before the outline is fixed: every endpoint's setup slack at placement and
 # after the tree, at 8.696 ns with sign-off's wire capacitance, and the worst path of each
 # class of the BTIC lookup's endpoints. The worst slack after the tree must be within 5 %
@@ -99,36 +173,63 @@ b64-gate-bad: scripts/timing_gate.py $(B64_GATE_TABLES) tests/cases/b64/gate_mis
 # Own checks of the derivative's layout
 # The floorplan check on the new outline, the scan shift with the derivative's chain
 # table, clock skew and port registers at both corners, nothing on TopMetal2, and the
-# four-state reset on its RTL and on its routed netlist.
+# four-state reset on its RTL and on its routed netlist, all on the layout with spares.
+# Both the floorplan check and the scan shift must find one spare flop, tied off and
+# outside the chains, in each cluster of the plan.
 B64_CHECKS := $(B64)/checks
 
-$(B64_CHECKS)/final.v: $(B64)/6_final.def tools/def_netlist.tcl
+$(B64_CHECKS)/final.v: $(B64_SPARE)/6_final.def tools/def_netlist.tcl
 	$(netlist_from_def)
 
-.PHONY: check-b64-layout check-b64-floorplan-bad
+# The spare flops that the log $(1) counts against the clusters of plan report $(2)
+b64_spare_count = clusters=$$(grep -c '^spare_c[0-9]* ' $(2)); \
+	flops=$$(sed -n 's/.* \([0-9]*\) spare flops.*/\1/p' $(1)); \
+	echo "$(1): $$flops spare flops, $$clusters clusters in $(2)"; \
+	test "$$clusters" -gt 0 && test "$$flops" = "$$clusters"
+
+.PHONY: check-b64-layout check-b64-spare-count-bad check-b64-floorplan-bad
+
+$(B64_CHECKS)/floorplan.log: $(B64_SPARE)/6_final.def scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	python3 scripts/check_floorplan.py $< > $@ || { cat $@; rm -f $@; exit 1; }
 
 check-b64-layout: SCAN_TABLE = $(B64)/scan_chains.txt
-check-b64-layout: $(B64)/6_final.def $(B64)/6_final.gds $(B64_CHECKS)/final.v $(B64)/scan_chains.txt \
-		scripts/check_floorplan.py scripts/scan_shift.py scripts/check_clock_skew.tcl scripts/check_topmetal2.py \
-		scripts/four_state.sh tests/scan/scan_shift_tb.sv tests/four_state/four_state_tb.sv \
+check-b64-layout: $(B64_SPARE)/6_final.def $(B64_SPARE)/6_final.gds $(B64_SPARE)/plan.rpt $(B64_CHECKS)/floorplan.log \
+		$(B64_CHECKS)/final.v $(B64)/scan_chains.txt scripts/scan_shift.py scripts/check_clock_skew.tcl \
+		scripts/check_topmetal2.py scripts/four_state.sh tests/scan/scan_shift_tb.sv tests/four_state/four_state_tb.sv \
 		tests/four_state/scan_stitched.vh $(B64_RTL_FILES)
 	python3 scripts/check_floorplan.py $(B64)/2_place.def
-	python3 scripts/check_floorplan.py $(B64)/6_final.def
-	$(call scan_shift,$(B64_CHECKS)/final.v,$(B64_CHECKS)/scan)
-	$(B64_FINISH_ENV) DEF=$(B64)/6_final.def $(CHECK_TOOL) scripts/check_clock_skew.tcl \
+	@cat $(B64_CHECKS)/floorplan.log
+	@$(call b64_spare_count,$(B64_CHECKS)/floorplan.log,$(B64_SPARE)/plan.rpt)
+	$(call scan_shift,$(B64_CHECKS)/final.v,$(B64_CHECKS)/scan) > $(B64_CHECKS)/scan.log || { cat $(B64_CHECKS)/scan.log; exit 1; }
+	@cat $(B64_CHECKS)/scan.log
+	@$(call b64_spare_count,$(B64_CHECKS)/scan.log,$(B64_SPARE)/plan.rpt)
+	$(B64_FINISH_ENV) DEF=$(B64_SPARE)/6_final.def $(CHECK_TOOL) scripts/check_clock_skew.tcl \
 		> $(B64)/reports/6_clock_skew.rpt 2>&1 || { tail -20 $(B64)/reports/6_clock_skew.rpt; exit 1; }
 	@grep -E '^(clk|pclk|FAIL|clock skew check)' $(B64)/reports/6_clock_skew.rpt
-	$(B64_FINISH_ENV) $(PYTHON_EXE) scripts/check_topmetal2.py $(B64)/6_final.gds $(B64)/6_final.def
+	$(B64_FINISH_ENV) $(PYTHON_EXE) scripts/check_topmetal2.py $(B64_SPARE)/6_final.gds $(B64_SPARE)/6_final.def
 	SIMULATOR='$(FOUR_STATE_SIMULATOR)' scripts/four_state.sh $(B64_CHECKS)/four_state_rtl $(CELL_MODELS) $(B64_RTL_FILES)
 	SIMULATOR='$(FOUR_STATE_SIMULATOR)' scripts/four_state.sh $(B64_CHECKS)/four_state_routed $(CELL_MODELS) \
 		$(B64_CHECKS)/final.v tests/four_state/scan_stitched.vh
 
-# The floorplan check on a bad DEF of the new outline: the routed DEF with fetch_req moved
-# from the south edge to the north one, as tests/cases/b64/ makes it. It passes only when
-# the check fails on that pin.
+# The spare flop count against a plan report that lists one more cluster, as
+# tests/cases/b64/ makes it. It passes only when the count fails.
+B64_SPARE_COUNT_BAD := $(B64_CHECKS)/spare_count_bad
+
+check-b64-spare-count-bad: $(B64_SPARE)/plan.rpt $(B64_CHECKS)/floorplan.log tests/cases/b64/one_cluster_more.sed
+	mkdir -p $(B64_SPARE_COUNT_BAD)
+	sed -f tests/cases/b64/one_cluster_more.sed $< > $(B64_SPARE_COUNT_BAD)/plan.rpt
+	! cmp -s $< $(B64_SPARE_COUNT_BAD)/plan.rpt
+	@if $(call b64_spare_count,$(B64_CHECKS)/floorplan.log,$(B64_SPARE_COUNT_BAD)/plan.rpt); then \
+		echo "check-b64-spare-count-bad: a cluster without a spare flop passed"; exit 1; fi
+	@echo "check-b64-spare-count-bad: failed as expected"
+
+# The floorplan check on a bad DEF of the new outline: the DEF with spares, with fetch_req
+# moved from the south edge to the north one, as tests/cases/b64/ makes it. It passes only
+# when the check fails on that pin.
 B64_FLOORPLAN_BAD := $(B64_CHECKS)/floorplan_bad
 
-check-b64-floorplan-bad: $(B64)/6_final.def scripts/check_floorplan.py tests/cases/b64/pin_north.sed
+check-b64-floorplan-bad: $(B64_SPARE)/6_final.def scripts/check_floorplan.py tests/cases/b64/pin_north.sed
 	mkdir -p $(B64_FLOORPLAN_BAD)
 	sed -f tests/cases/b64/pin_north.sed $< > $(B64_FLOORPLAN_BAD)/6_final.def
 	! cmp -s $< $(B64_FLOORPLAN_BAD)/6_final.def
@@ -157,5 +258,5 @@ b64-lookup-signoff: $(B64)/6_final.odb flow/slack_pairs.tcl
 # The views check on the derivative alone (make check-views runs it with every revision)
 .PHONY: check-b64-views
 check-b64-views: $(B64_HANDOFF) scripts/check_views.tcl scripts/check_views.py
-	$(call view_sessions,$(B64_CHECKS)/views,b64:$(B64)/6_final:$(B64_VIEWS),slow fast)
-	$(call view_judge,$(B64_CHECKS)/views,b64:$(B64)/6_final:$(B64_VIEWS),slow fast)
+	$(call view_sessions,$(B64_CHECKS)/views,$(B64_VIEW_REVISION),slow fast)
+	$(call view_judge,$(B64_CHECKS)/views,$(B64_VIEW_REVISION),slow fast)

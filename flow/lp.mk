@@ -46,6 +46,7 @@ LP_LAYOUT_ENV := $(filter-out NETLIST=% RESULTS=% REPORTS=% SETUP_MARGIN_%,$(LAY
 LP_FINISH_ENV := $(LP_LAYOUT_ENV) $(FINISH_SETTINGS)
 LP_SPARE := $(LP)/spare
 LP_SIGNOFF_SPEF := $(LP)/signoff-spef
+LP_FINAL_SPEF := $(LP_SPARE)/signoff-spef
 
 # Everything under the stepping's folder is built with its settings, logs and reports
 $(LP)/%: LAYOUT_ENV = $(LP_LAYOUT_ENV)
@@ -66,24 +67,8 @@ $(eval $(call layout_revision,$(LP),$(LP_NETLIST)))
 # Spare stage at 115 MHz
 # The spare revision's rule on the routed stepping: cell slack from sign-off's
 # parasitics of the routed database, then the plan, the spare cells and the final
-# database. Its configuration judges the layout with spares, so a copy in the folder
-# points files.def and files.gds at the routed database for the extraction.
-LP_SIGNOFF_CONFIG := $(LP_SIGNOFF_SPEF)/icache-lp.toml
-LP_SIGNOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-LP_SIGNOFF_SPEF_FILES := $(addprefix $(LP_SIGNOFF_SPEF)/,$(addsuffix .spef,$(LP_SIGNOFF_CORNERS)))
-
-$(LP_SIGNOFF_CONFIG): signoff/icache-lp.toml signoff/revision-lp.toml
-	mkdir -p $(@D)
-	sed 's|signoff/revision-lp.toml|$(@D)/revision-lp.toml|' signoff/icache-lp.toml > $@
-	sed 's|$$layout/lp/spare/|$$layout/lp/|' signoff/revision-lp.toml > $(@D)/revision-lp.toml
-	grep -q '^def = "$$layout/lp/6_final.def"' $(@D)/revision-lp.toml || { rm -f $@; echo "$@: files.def is not the routed database"; exit 1; }
-	grep -qF '$(@D)/revision-lp.toml' $@ || { rm -f $@; echo "$@: the revision settings are not the copy"; exit 1; }
-
-$(LP_SIGNOFF_SPEF_FILES) &: $(LP)/6_final.def $(LP)/6_final.gds $(LP_SIGNOFF_CONFIG)
-	rm -rf $(LP_SIGNOFF_SPEF)/run
-	signoff run $(LP_SIGNOFF_CONFIG) --only parasitics --out $(LP_SIGNOFF_SPEF)/run -j $(THREADS) \
-		> $(LP_SIGNOFF_SPEF)/run.log 2>&1 || { tail -20 $(LP_SIGNOFF_SPEF)/run.log; exit 1; }
-	mv $(addprefix $(LP_SIGNOFF_SPEF)/run/parasitics/,$(addsuffix .spef,$(LP_SIGNOFF_CORNERS))) $(LP_SIGNOFF_SPEF)/
+# database.
+$(eval $(call signoff_extraction,$(LP_SIGNOFF_SPEF),signoff/icache-lp.toml,signoff/revision-lp.toml,signoff/icache.limits.toml,$(LP)/6_final))
 
 LP_SPARE_SLACK_SPEF := $(LP_SIGNOFF_SPEF)/slow_1p08V_125C.spef
 LP_SPARE_SLACK_INPUTS := $(LP)/6_final.def $(LP_SPARE_SLACK_SPEF) flow/spare_slack.tcl $(SDC_FILES)
@@ -130,6 +115,12 @@ $(LP_SPARE)/6_final.def $(LP_SPARE)/6_final.v $(LP_SPARE)/6_final.spef: $(LP_SPA
 
 $(LP_SPARE)/6_final.gds: $(LP_SPARE)/gds.digest
 	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(LP_SPARE)/6_final.def $@
+
+# Sign-off's extraction of the layout with spares, which its views and reports read
+.PHONY: lp-signoff-spef
+lp-signoff-spef: $(addprefix $(LP_FINAL_SPEF)/,$(addsuffix .spef,$(SIGNOFF_SPEF_CORNERS)))
+
+$(eval $(call signoff_extraction,$(LP_FINAL_SPEF),signoff/icache-lp.toml,signoff/revision-lp.toml,signoff/icache.limits.toml,$(LP_SPARE)/6_final))
 
 # Own checks of the stepping's layout
 # The floorplan check and the scan shift with the stepping's own chain table, clock skew

@@ -30,11 +30,11 @@ runs/icache_lp_layout.png: $(LP)/spare/6_final.def flow/picture.tcl
 		$(PICTURE_TOOL) flow/picture.tcl > $(LP)/logs/readme_picture.log 2>&1
 	cp $(LP)/readme/icache_layout.png $@
 
-# The 64-entry derivative's routed layout and its units on the derivative's outline,
-# committed: make runs/icache_b64_layout.png runs/icache_b64_floorplan.png
+# The 64-entry derivative's routed layout with its spares, and its units on the
+# derivative's outline, committed: make runs/icache_b64_layout.png runs/icache_b64_floorplan.png
 readme-pictures: runs/icache_b64_layout.png runs/icache_b64_floorplan.png
 
-runs/icache_b64_layout.png: $(B64)/6_final.def flow/picture.tcl
+runs/icache_b64_layout.png: $(B64_SPARE)/6_final.def flow/picture.tcl
 	mkdir -p $(B64)/readme $(B64)/logs
 	$(B64_LAYOUT_ENV) PICTURE_DEF=$< PICTURE_STEM=$(B64)/readme/icache PICTURE_DEMAND=0 PICTURE_WIDTH=900 \
 		$(PICTURE_TOOL) flow/picture.tcl > $(B64)/logs/readme_picture.log 2>&1
