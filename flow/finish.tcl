@@ -4,6 +4,8 @@
 # (slow, fast) for that corner's Liberty view. FINISH_FROM and
 # FINAL name the routed database and the stem of what is written (an ECO round's too).
 # CLK_PERIOD, where set, is the clk period that the Liberty views are timed at.
+# FINISH_SPEF, where set, names the parasitics that a view session reads in place of the
+# final SPEF (sign-off's extraction of that corner).
 
 set results $::env(RESULTS)
 set source [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "$results/5_fill.odb"}]
@@ -12,6 +14,7 @@ set views ${final}_views
 file mkdir $views
 set_thread_count $::env(THREADS)
 set view [expr {[info exists ::env(FINISH_VIEW)] ? $::env(FINISH_VIEW) : ""}]
+set parasitics [expr {[info exists ::env(FINISH_SPEF)] && $::env(FINISH_SPEF) ne "" ? $::env(FINISH_SPEF) : "$final.spef"}]
 
 # Final database and netlist
 if {$view eq ""} {
@@ -50,7 +53,7 @@ if {$view eq "sdc"} {
     read_liberty $lib
   }
   read_db $final.odb
-  read_spef $final.spef
+  read_spef $parasitics
   set ::clock_tree_built 1
   set ::test_inputs_free 0
   if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
@@ -71,7 +74,7 @@ foreach lib $corner_libs {
   read_liberty $lib
 }
 read_db $final.odb
-read_spef $final.spef
+read_spef $parasitics
 
 set sdc_copy $views/sdc_$view
 file mkdir $sdc_copy

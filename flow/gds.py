@@ -70,7 +70,11 @@ def main():
         if info.layer < 0:
             layout.delete_layer(index)
 
-    layout.write(gds_file)
+    # No timestamps, so that two builds of one DEF give the same bytes
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print(f"wrote {gds_file}: top {top.name}, {len(gds_files)} layout libraries")
 
 

@@ -45,6 +45,17 @@ def timing_figures(folder):
     return figures
 
 
+def parasitics_of(path):
+    """The SPEF named in a report's heading."""
+    if not path.is_file():
+        fail(f"missing {path}")
+    for line in path.read_text().splitlines()[:3]:
+        found = re.fullmatch(r"layout \S+, parasitics (\S+)", line)
+        if found:
+            return found.group(1)
+    fail(f"no parasitics named in {path}")
+
+
 def names_of(figures, kind):
     names = []
     for scene in figures.values():
@@ -65,7 +76,23 @@ def main():
     add = lines.append
     add(f"icache {revision} revision, clk period {period} ns: summary of the sign-off reports")
     add("")
-    add(f"Layout {layout}.odb, parasitics {layout}.spef.")
+    spefs = {}
+    for mode, corner in SCENES:
+        spef = parasitics_of(folder / f"{mode}_{corner}.rpt")
+        if spefs.setdefault(corner, spef) != spef:
+            fail(f"the {corner} corner's modes were timed on different parasitics")
+    typical = parasitics_of(folder / "ir.rpt")
+    paths = [spefs["slow"], spefs["fast"], typical]
+    if len(set(paths)) == 1:
+        add(f"Layout {layout}.odb, parasitics {typical}.")
+    else:
+        folders = {str(Path(path).parent) for path in paths}
+        if len(folders) == 1:
+            add(f"Layout {layout}.odb, parasitics by corner in {folders.pop()}:")
+            paths = [Path(path).name for path in paths]
+        else:
+            add(f"Layout {layout}.odb, parasitics by corner:")
+        add(f"{paths[0]} (slow), {paths[1]} (fast) and {paths[2]} (typical).")
     add("Slack in ns, one session per mode and corner. TNS sums the negative slack of each")
     add("endpoint, \"fail\" counts failing endpoints. The full tables and paths are in")
     add("MODE_CORNER.rpt and MODE_CORNER.paths.rpt beside this file.")

@@ -2,6 +2,7 @@
 """Hand-off views against the routed block: LEF pins and Liberty port slack."""
 
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -242,6 +243,7 @@ def check_pins(revision, def_path, lef_path):
 def read_slack(path):
     references = {}
     ports = {}
+    parasitics = None
     ended = False
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
@@ -249,7 +251,9 @@ def read_slack(path):
             raise ValueError(f"{path}:{number}: unparsed line")
         if words[0] == "session" and len(words) == 3:
             continue
-        if words[0] == "reference" and len(words) == 5:
+        if words[0] == "parasitics" and len(words) == 2:
+            parasitics = words[1]
+        elif words[0] == "reference" and len(words) == 5:
             references[words[1]] = (float(words[2]), float(words[3]))
         elif words[0] == "port" and len(words) == 6 and words[3] in ("0", "1"):
             slacks = [None if value == "-" else float(value) for value in words[4:]]
@@ -260,12 +264,39 @@ def read_slack(path):
             raise ValueError(f"{path}:{number}: unparsed line")
     if not ended:
         raise ValueError(f"{path}: no end line, the session stopped early")
-    return references, ports
+    return references, ports, parasitics
+
+
+def md5(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# The SPEF of the flat session against the one that the Liberty view was written from,
+# whose md5sum line the views folder holds
+def check_parasitics(revision, corner, views, expected, flat_path):
+    label = f"{revision} {corner}"
+    _, _, parasitics = read_slack(flat_path)
+    if parasitics != expected:
+        return [f"{label}: the flat session read {parasitics}, not {expected}"]
+    record = os.path.join(views, f"parasitics_{corner}.md5")
+    words = read_text(record).split()
+    if len(words) != 2:
+        raise ValueError(f"{record}: not one md5sum line")
+    built_digest, built_path = words
+    if built_digest == md5(expected):
+        return []
+    if built_path == expected:
+        return [f"{label}: the view was built from an older {expected}"]
+    return [f"{label}: the view was built from {built_path}, not from {expected}"]
 
 
 def check_slack(revision, corner, flat_path, liberty_path, table):
-    references, flat = read_slack(flat_path)
-    _, liberty = read_slack(liberty_path)
+    references, flat, _ = read_slack(flat_path)
+    _, liberty, _ = read_slack(liberty_path)
     label = f"{revision} {corner}"
     failures = []
     if not references:
@@ -310,7 +341,9 @@ def check_slack(revision, corner, flat_path, liberty_path, table):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("results", help="folder of the sessions' slack files")
-    parser.add_argument("revisions", nargs="+", help="NAME:STEM:VIEWS of each revision, STEM.def being its final DEF")
+    parser.add_argument("revisions", nargs="+",
+                        help="NAME:STEM:VIEWS[:SLOW_SPEF:FAST_SPEF] of each revision, STEM.def being its final DEF "
+                        "and STEM.spef the parasitics of both corners unless others are given")
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", default="slow fast")
     arguments = parser.parse_args()
@@ -318,10 +351,11 @@ def main():
     failures = []
     table = ["revision\tcorner\tport\tcheck\tflat\tliberty\tdifference"]
     for revision in arguments.revisions:
-        try:
-            name, stem, views = revision.split(":")
-        except ValueError:
-            sys.exit(f"revision not given as NAME:STEM:VIEWS: {revision}")
+        fields = revision.split(":")
+        if len(fields) not in (3, 5):
+            sys.exit(f"revision not given as NAME:STEM:VIEWS[:SLOW_SPEF:FAST_SPEF]: {revision}")
+        name, stem, views = fields[:3]
+        parasitics = dict(zip(("slow", "fast"), fields[3:] or [f"{stem}.spef"] * 2))
         try:
             summary, misses = check_pins(name, f"{stem}.def", os.path.join(views, f"{arguments.design}.lef"))
             print(f"{name} pins: {summary}")
@@ -329,10 +363,13 @@ def main():
         except (OSError, ValueError, IndexError) as error:
             failures.append(f"{name} pins: cannot check: {error}")
         for corner in arguments.corners.split():
-            stem = os.path.join(arguments.results, f"{name}_{corner}")
+            if corner not in parasitics:
+                sys.exit(f"no corner {corner}")
+            results = os.path.join(arguments.results, f"{name}_{corner}")
             try:
-                summary, misses = check_slack(name, corner, f"{stem}_flat.tsv", f"{stem}_liberty.tsv", table)
-                print(f"{name} {corner}: {summary}")
+                failures += check_parasitics(name, corner, views, parasitics[corner], f"{results}_flat.tsv")
+                summary, misses = check_slack(name, corner, f"{results}_flat.tsv", f"{results}_liberty.tsv", table)
+                print(f"{name} {corner} on {parasitics[corner]}: {summary}")
                 failures += misses
             except (OSError, ValueError) as error:
                 failures.append(f"{name} {corner}: cannot check: {error}")

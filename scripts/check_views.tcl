@@ -8,7 +8,7 @@ set views $::env(VIEW_FOLDER)
 set out $::env(VIEW_OUT)
 set corner_libs $::env([string toupper $corner]_LIBS)
 
-# Routed block with the flow's parasitics
+# Routed block with the parasitics that the views were written from
 read_lef $::env(TECH_LEF)
 if {$session eq "flat"} {
   read_lef $::env(CELL_LEF)
@@ -144,6 +144,9 @@ if {![dict size $budgeted]} {
 
 set handle [open $out.new w]
 puts $handle "session $session $corner"
+if {$session eq "flat"} {
+  puts $handle "parasitics $::env(VIEW_SPEF)"
+}
 
 # Arrival of each reference register's rising edge, early and late
 dict for {clock pin} $reference_pins {
