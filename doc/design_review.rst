@@ -331,3 +331,51 @@ D5, changed its plan.
      - ``[frozen]`` starts from the low-power stepping's final DEF and keeps ``ports`` and ``pin_order``.
      - Sign-off's frozen check on the derivative; run record "Derivative with 64 BTIC entries, first pass"
      - fixed in the sign-off configuration
+
+Release 1.4
+===========
+
+The plan of release 1.4 makes the derivative a hand-off block: the BTIC bubble traced and
+decided, new BTIC cases and planted faults, spares, views from sign-off's extraction and
+the release run. Its review found the five faults below, numbered R1 to R5 within this
+section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - R1
+     - The two-cycle gap behind a predicted branch comes from a rule that every revision shares: a BTIC group that neither L0 nor L1 can take is replayed from its target through the cache SRAMs. A bubble case in the shared bench would fail on base, spare, fix and low-power, and with them gate simulation, mutants and the release bars. The draft's bubble also counted its own parity case, where the fetch goes down the fall-through.
+     - high
+     - The bubble is counted by an own check outside the sign-off benches, on the low-power and the derivative's RTL, with ``instr_ready`` high and the parity fall-through left out. The derivative holds a hit's BTIC row until the throttle has room (``eco/btic-bubble.patch``); the released revisions keep the bubble as a listed limitation.
+     - ``make btic-bubble`` (fails on the low-power stepping, ``make btic-bubble-bad``): low-power 3.03 cycles lost per 1,000 instructions in 16-bit loops and 0.81 in mixed loops, derivative none; run record "Release 1.4"
+     - fixed in the derivative, a limitation of the released revisions
+   * - R2
+     - A bench check on the number of way reads cannot see SRAM enables, which no port shows and the bench may not read. Base, spare and fix enable every SRAM, and the low-power bench must equal the fix revision's.
+     - medium
+     - The memo's kept-line compare and ``byte_error[7]`` are planted as faults of the low-power stepping and the derivative, caught by the lockstep, which for the derivative runs against its own patches with the memo held off.
+     - Sign-off ``faults`` on ``icache-lp`` and ``icache-b64``, 2 of 2 each; run record "Release 1.4"
+     - fixed in the sign-off configurations
+   * - R3
+     - Views built from sign-off's extraction under ``build/signoff/NAME`` do not exist on a clean checkout when ``make signoff`` builds and checks views before its batches, and every sign-off run empties that folder.
+     - medium-high
+     - The low-power and derivative views and reports read sign-off's extraction of their final spare DEFs, made in a folder of their own inside the build. The views of releases 1.0 to 1.2 stay on their flows' SPEF, with the difference to sign-off given in the README.
+     - ``make check-views`` (each view against the SPEF it was built from, failing on a view built from the flow's SPEF, ``make check-views-lp-bad``); ``make signoff`` on a clean checkout; run record "Release 1.4"
+     - fixed in the views
+   * - R4
+     - Spares placed before a BTIC change are lost when the RTL changes, and a change that holds stage S would need ``instr_ready`` in the fetch address, which the specification rules out.
+     - medium
+     - The bubble was traced and decided, and erratum BTIC-1 mended, before the derivative's spare stage. The held read keeps ``instr_ready`` out of the fetch address.
+     - Timing gate after the tree +0.121 ns (limit -0.435 ns), both proofs EQUIVALENT, then the spare stage; run record "Release 1.4"
+     - fixed in the order of work
+   * - R5
+     - A spare rule keyed on placement regions would move the spares of the spare and low-power layouts, whose way capture regions are built the same way, renumber the clusters that the fix revision wires, and break the byte-for-byte rebuild of releases 1.2 and 1.3.
+     - low-medium
+     - A rule for the BTIC word rows is keyed to the derivative's own variables, unset elsewhere. None was needed: the spare stage routed clean with 72 spares of eight clusters in the target word rows, so the spare scripts are those of release 1.2, and the word rows themselves come from ``BTIC_CAPTURE_ROWS``, which only the derivative sets.
+     - The spare and low-power DEFs of releases 1.2 and 1.3 equal theirs byte for byte; run record "Release 1.4"
+     - met without a rule

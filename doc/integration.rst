@@ -55,7 +55,11 @@ inputs changes.
 
 The clock-raise, fix and low-power revisions get the same set of files under
 ``build/icache/eco/``, ``build/icache/fix/`` and ``build/icache/lp/spare/``, each with its
-own ``6_final_views/`` and a core clock of 8.696 ns. The spare revision's layout, netlist, SPEF and GDS are under
+own ``6_final_views/`` and a core clock of 8.696 ns. The low-power stepping's and the
+derivative's Liberty views and reports are built from sign-off's own extraction of their
+final layouts, one SPEF a corner in ``signoff-spef/`` beside the layout, while those of
+releases 1.0 to 1.2 stay on the flow's SPEF (see the README for how far that reads from
+sign-off). The spare revision's layout, netlist, SPEF and GDS are under
 ``build/icache/spare/``. It has no views of its own, since it ships only as the base of
 the fix revision.
 
@@ -145,17 +149,39 @@ revision's stage, which has not yet run on this layout.
 -------------------
 
 The derivative ``icache-b64`` (*Instruction cache specification*, section Derivative
-with 64 BTIC entries) has the low-power stepping's ports, registers and behaviour with
-64 BTIC entries instead of 48. It is not a drop-in: its outline is 3,749.76 x 937.44 um,
-70 um wider and 17 um taller than the block's, so the chip floorplan must make room for
-it and read its own LEF. The pins keep the stepping's edges and order along each edge,
-spread over the longer edges, which sign-off's ``frozen`` check holds against the
-stepping's final DEF, so the chip routes to both with the same topology. ``make
-b64-layout`` and ``make views`` write its database and views under ``build/icache/b64/``
-and ``build/icache/b64/6_final_views/`` (LEF, Liberty at both corners, SDC), which the
-views check passes (``make check-b64-views``). This first layout carries no spare cells
-yet. At 115 MHz it meets setup by +0.421 ns and hold by +0.071 ns, and it draws 38.89 mW
-on the workload (run record "Derivative with 64 BTIC entries, first pass").
+with 64 BTIC entries) is a block of its own, not a drop-in for the stepping. Its
+outline is 3,749.76 x 937.44 um, 70 um wider and 17 um taller than the block's, so the
+chip floorplan must make room for it and read its own LEF. Its pins keep the low-power
+stepping's edges, layers and order along each edge, spread over the longer edges, which
+sign-off's ``frozen`` check holds against the stepping's final DEF, so the chip routes to
+both with the same topology. Its ports and registers are the low-power stepping's, and
+two behaviours differ at the ports. A BTIC hit that finds the fetch without room holds
+its row, so the target follows its branch with no empty cycle in 16-bit and mixed code,
+where the stepping loses up to 3.03 cycles per 1,000 instructions (section Held BTIC
+read of the specification). And the round-robin pointer moves as the specification
+says, so erratum BTIC-1 does not apply.
+
+``make b64`` builds the derivative with its spare cells, and ``make views`` its views.
+The hand-off set, which ``make check-views`` holds together, is:
+
+================================================ ============================================
+file                                             contents
+================================================ ============================================
+``build/icache/b64/spare/6_final.v``             netlist without fill cells and supply pins
+``build/icache/b64/spare/6_final.gds``           layout with the kit's cells and SRAMs
+``build/icache/b64/spare/6_final_views/``        LEF abstract, Liberty at the slow and fast
+                                                 corners, resolved SDC of each mode and the
+                                                 SDC source
+``build/icache/b64/spare/signoff-spef/``         sign-off's parasitics of the final layout,
+                                                 one SPEF a corner, which the Liberty views
+                                                 were built from
+================================================ ============================================
+
+It carries 135 clusters of spare cells, placed by the rule of the spare revision on its
+own slack at 115 MHz. *Spare flop connection of the 64-entry derivative* lists its spare
+flops with their nearest clock leaves and chain links (``make b64-spare-handoff``). A
+metal-only change to it follows the fix revision's stage, which has not run on this
+layout. The figures of release 1.4 are in run record "Release 1.4".
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -183,6 +209,23 @@ tree that has room under the fanout limit of 8 and scanned by cutting a link of 
 *Spare flop connection* lists, for each spare flop, the nearest such leaf and link with
 their distances (``make spare-handoff``). The flop then leaves the tie nets, so the own
 scan and floorplan checks must hold it to its chain like every other flop.
+
+Errata
+======
+
+======== ======================================= ===================================== ===========
+erratum  what happens                            effect                                revisions
+======== ======================================= ===================================== ===========
+BTIC-1   A redirect or INVALIDATE in the second  The next new branch takes the entry   base, clock
+         or third cycle of a BTIC training       that the cancelled allocation would   raise,
+         allocation cancels it without moving    have taken, so replacement order      spare, fix,
+         the round-robin pointer, while the      differs from the specification's. No  low-power
+         specification moves the pointer when    instruction, target or prediction is
+         the victim is chosen. The bench's       wrong.
+         cancelled-allocation case fails on it.
+======== ======================================= ===================================== ===========
+
+The chip needs no workaround for BTIC-1. The 64-entry derivative has the fix.
 
 Placement
 =========

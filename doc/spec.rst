@@ -258,6 +258,11 @@ only when no entry matches, and a re-allocation reuses the matching one. The vic
 the lowest invalid entry if there is one, otherwise the entry named by a round-robin
 pointer, which advances on every allocation of a new entry. The pointer moves when the
 victim is chosen, so an allocation that is cancelled before its write still moves it.
+The frozen RTL, the fix revision and the low-power stepping move it only when the
+allocation gets through its third training cycle, so a redirect or INVALIDATE in the
+second or third cycle cancels the allocation and leaves the pointer, and the next new
+branch takes the entry that the cancelled one would have taken (erratum BTIC-1). Only the
+order of replacement differs. The 64-entry derivative follows the rule.
 With ``BTIC_ENTRIES`` below 64 only that many entries exist, and the rows of the BTIC
 SRAMs above them are never used.
 
@@ -912,6 +917,19 @@ so most squares near the centre are cut to 60 or 120 um. Half the logic cells li
 80 um of a cluster centre, 90% within 140 um, and the farthest 289 um (run record "Spare
 revision"). The spares add 23,685 um\ :sup:`2` (4.0%) of cell area and only leakage to the power.
 
+The 64-entry derivative gets its spares by the same rule on its own routed database at
+8.696 ns, from sign-off's parasitics of that database and its own free sites. Its slack
+is shorter than the 110 MHz database's (one cell in ten under 0.89 ns, one in a hundred
+under 0.47 ns, the worst +0.234 ns), so more squares are cut: the rule gives 135 clusters
+(one of 480 um, 36 of 240 um, 47 of 120 um and 51 of 60 um squares), which is 1,755
+spares and 540 tie cells. The 2,295 instances are 5.8% of the derivative's 39,723
+instances (4.4% without the tie cells), and 29,883 um\ :sup:`2` (4.4%) of cell area, which
+takes utilization from 51.9% after placement to 53.6%. Half the logic cells lie within
+80 um of a cluster centre, 90% within 140 um, and the farthest 304 um. No rule was needed
+for the BTIC word rows: 72 spares of eight clusters stand in the target word rows, and
+routing stayed clean, so the spare scripts are those of release 1.2 and the spare and
+low-power layouts keep their spares and cluster names (run record "Release 1.4").
+
 Fix revision
 ============
 
@@ -1180,10 +1198,14 @@ known limitation (see Known limitations).
 RTL freeze and outline of the derivative
 ----------------------------------------
 
-The derivative's RTL is frozen at the low-power stepping's RTL with ``eco/btic64.patch``
-and ``eco/btic-bubble.patch``. The second came after the freeze, because the bubble
-check failed on the frozen derivative, and synthesis, equivalence, the timing gate and
-the layout ran again before its spare stage. The outline did not change:
+The derivative's RTL is frozen at the low-power stepping's RTL with ``eco/btic64.patch``,
+``eco/btic-bubble.patch`` and ``eco/btic-pointer.patch``. The last two came after the
+freeze. The bubble check failed on the frozen derivative, and the bench's
+cancelled-allocation case failed on every revision (erratum BTIC-1: a redirect or
+INVALIDATE in the second or third training cycle cancelled the allocation without moving
+the round-robin pointer, against the rule in section Replacement). Synthesis,
+equivalence, the timing gate and the layout ran again after each, before the spare stage.
+The outline did not change:
 
 ================================ =====================================================
 item                             value
@@ -1191,12 +1213,13 @@ item                             value
 die                              3,749.76 x 937.44 um, 3,515,175 um\ :sup:`2`
 core                             3,729.60 x 914.76 um, 3,411,689 um\ :sup:`2`
 utilization after placement      51.9% (0.651 mm\ :sup:`2` of cells, 1.121 mm\ :sup:`2` of SRAMs)
+utilization with spares          53.6%
 aspect ratio                     4:1
 ================================ =====================================================
 
-The figures come from the first full pass (run record "Derivative with 64 BTIC entries,
-first pass"). Spare cells come after the freeze, by the spare revision's rule, and are
-not counted in the 52%.
+The outline comes from the first full pass (run record "Derivative with 64 BTIC entries,
+first pass"). With both later patches the derivative placed at 51.9% again, and its
+spare cells, which came after the freeze, add 1.7 points (run record "Release 1.4").
 
 Known limitations
 =================
