@@ -76,53 +76,7 @@ b64: $(B64_SPARE)/6_final.gds $(B64_SPARE)/6_final.v $(B64_SPARE)/6_final.spef
 
 $(eval $(call signoff_extraction,$(B64_SIGNOFF_SPEF),signoff/icache-b64.toml,signoff/revision-b64.toml,signoff/icache-b64.limits.toml,$(B64)/6_final))
 
-B64_SPARE_SLACK_SPEF := $(B64_SIGNOFF_SPEF)/slow_1p08V_125C.spef
-B64_SPARE_SLACK_INPUTS := $(B64)/6_final.def $(B64_SPARE_SLACK_SPEF) flow/spare_slack.tcl $(SDC_FILES)
-B64_SPARE_PLAN_INPUTS := $(B64)/6_final.def $(B64_SPARE)/slack.tsv flow/spare_plan.py
-B64_SPARE_STAGE_INPUTS := $(B64)/6_final.def $(B64_SPARE)/plan.tcl flow/spare.tcl
-B64_SPARE_FINAL_INPUTS := $(B64_SPARE)/5_fill.def flow/finish.tcl
-B64_SPARE_GDS_INPUTS := $(B64_SPARE)/6_final.def flow/gds.py
-
-$(B64_SPARE)/slack.digest: $(B64_SPARE_SLACK_INPUTS) FORCE
-	$(call input_digest,$(B64_SPARE_SLACK_INPUTS),$(FINISH_ENV) $(B64_PERIOD))
-
-$(B64_SPARE)/plan.digest: $(B64_SPARE_PLAN_INPUTS) FORCE
-	$(call input_digest,$(B64_SPARE_PLAN_INPUTS),$(FINISH_ENV))
-
-$(B64_SPARE)/stage.digest: $(B64_SPARE_STAGE_INPUTS) FORCE
-	$(call input_digest,$(B64_SPARE_STAGE_INPUTS),$(FINISH_ENV))
-
-$(B64_SPARE)/final.digest: $(B64_SPARE_FINAL_INPUTS) FORCE
-	$(call input_digest,$(B64_SPARE_FINAL_INPUTS),$(FINISH_ENV))
-
-$(B64_SPARE)/gds.digest: $(B64_SPARE_GDS_INPUTS) FORCE
-	$(call input_digest,$(B64_SPARE_GDS_INPUTS),$(FINISH_ENV))
-
-$(B64_SPARE)/slack.tsv: $(B64_SPARE)/slack.digest
-	$(call finish_stage,flow/spare_slack.tcl,spare_slack,SPARE_FROM=$(B64)/6_final.odb \
-		SPARE_SPEF=$(B64_SPARE_SLACK_SPEF) SPARE_PERIOD=$(B64_PERIOD) SPARE_SLACK=$@)
-
-$(B64_SPARE)/plan.tcl: $(B64_SPARE)/plan.digest
-	$(FINISH_ENV) $(PYTHON_EXE) flow/spare_plan.py $(B64)/6_final.def $(B64_SPARE)/slack.tsv $@ $(B64_SPARE)/plan.rpt \
-		|| { rm -f $@; exit 1; }
-
-$(B64_SPARE)/plan.rpt: $(B64_SPARE)/plan.tcl ;
-
-$(B64_SPARE)/5_fill.odb: $(B64_SPARE)/stage.digest
-	rm -f $@ $(B64_SPARE)/5_fill.def
-	$(call finish_stage,flow/spare.tcl,spare,SPARE_FROM=$(B64)/6_final.odb SPARE_PLAN=$(B64_SPARE)/plan.tcl SPARE_DIR=$(B64_SPARE))
-	@cat $(B64)/reports/spare.rpt
-
-$(B64_SPARE)/5_fill.def: $(B64_SPARE)/5_fill.odb ;
-
-$(B64_SPARE)/6_final.odb: $(B64_SPARE)/final.digest
-	rm -f $@
-	$(call finish_stage,flow/finish.tcl,spare_final,FINISH_FROM=$(B64_SPARE)/5_fill.odb FINAL=$(B64_SPARE)/6_final)
-
-$(B64_SPARE)/6_final.def $(B64_SPARE)/6_final.v $(B64_SPARE)/6_final.spef: $(B64_SPARE)/6_final.odb ;
-
-$(B64_SPARE)/6_final.gds: $(B64_SPARE)/gds.digest
-	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(B64_SPARE)/6_final.def $@
+$(eval $(call spare_stage,$(B64),$(B64_SPARE),$(B64_SIGNOFF_SPEF)/slow_1p08V_125C.spef,$(B64_PERIOD)))
 
 # Sign-off's extraction of the layout with spares, which its views and reports read
 b64-signoff-spef: $(addprefix $(B64_FINAL_SPEF)/,$(addsuffix .spef,$(SIGNOFF_SPEF_CORNERS)))

@@ -224,3 +224,50 @@ $(1)/6_final_layout.png: $(1)/6_final.def flow/picture.tcl
 		$$(PICTURE_TOOL) flow/picture.tcl > $(1)/logs/6_final_picture.log 2>&1
 	test -s $$@
 endef
+
+# Spare stage of a routed revision: $(call spare_stage,FOLDER,SPARE,SPEF,PERIOD) adds the
+# spare revision's clusters to FOLDER/6_final.odb into SPARE, from the cell slack at PERIOD
+# on sign-off's parasitics SPEF, and writes the final database and GDS there. The revision's
+# settings are target-specific variables of FOLDER, as for layout_revision.
+define spare_stage
+$(2)/slack.digest: $(1)/6_final.def $(3) flow/spare_slack.tcl $(SDC_FILES) FORCE
+	$$(call input_digest,$(1)/6_final.def $(3) flow/spare_slack.tcl $(SDC_FILES),$$(FINISH_ENV) $(4))
+
+$(2)/plan.digest: $(1)/6_final.def $(2)/slack.tsv flow/spare_plan.py FORCE
+	$$(call input_digest,$(1)/6_final.def $(2)/slack.tsv flow/spare_plan.py,$$(FINISH_ENV))
+
+$(2)/stage.digest: $(1)/6_final.def $(2)/plan.tcl flow/spare.tcl FORCE
+	$$(call input_digest,$(1)/6_final.def $(2)/plan.tcl flow/spare.tcl,$$(FINISH_ENV))
+
+$(2)/final.digest: $(2)/5_fill.def flow/finish.tcl FORCE
+	$$(call input_digest,$(2)/5_fill.def flow/finish.tcl,$$(FINISH_ENV))
+
+$(2)/gds.digest: $(2)/6_final.def flow/gds.py FORCE
+	$$(call input_digest,$(2)/6_final.def flow/gds.py,$$(FINISH_ENV))
+
+$(2)/slack.tsv: $(2)/slack.digest
+	$$(call finish_stage,flow/spare_slack.tcl,spare_slack,SPARE_FROM=$(1)/6_final.odb \
+		SPARE_SPEF=$(3) SPARE_PERIOD=$(4) SPARE_SLACK=$$@)
+
+$(2)/plan.tcl: $(2)/plan.digest
+	$$(FINISH_ENV) $$(PYTHON_EXE) flow/spare_plan.py $(1)/6_final.def $(2)/slack.tsv $$@ $(2)/plan.rpt \
+		|| { rm -f $$@; exit 1; }
+
+$(2)/plan.rpt: $(2)/plan.tcl ;
+
+$(2)/5_fill.odb: $(2)/stage.digest
+	rm -f $$@ $(2)/5_fill.def
+	$$(call finish_stage,flow/spare.tcl,spare,SPARE_FROM=$(1)/6_final.odb SPARE_PLAN=$(2)/plan.tcl SPARE_DIR=$(2))
+	@cat $(1)/reports/spare.rpt
+
+$(2)/5_fill.def: $(2)/5_fill.odb ;
+
+$(2)/6_final.odb: $(2)/final.digest
+	rm -f $$@
+	$$(call finish_stage,flow/finish.tcl,spare_final,FINISH_FROM=$(2)/5_fill.odb FINAL=$(2)/6_final)
+
+$(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef: $(2)/6_final.odb ;
+
+$(2)/6_final.gds: $(2)/gds.digest
+	$$(FINISH_ENV) $$(PYTHON_EXE) flow/gds.py $(2)/6_final.def $$@
+endef

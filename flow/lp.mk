@@ -70,51 +70,7 @@ $(eval $(call layout_revision,$(LP),$(LP_NETLIST)))
 # database.
 $(eval $(call signoff_extraction,$(LP_SIGNOFF_SPEF),signoff/icache-lp.toml,signoff/revision-lp.toml,signoff/icache.limits.toml,$(LP)/6_final))
 
-LP_SPARE_SLACK_SPEF := $(LP_SIGNOFF_SPEF)/slow_1p08V_125C.spef
-LP_SPARE_SLACK_INPUTS := $(LP)/6_final.def $(LP_SPARE_SLACK_SPEF) flow/spare_slack.tcl $(SDC_FILES)
-LP_SPARE_PLAN_INPUTS := $(LP)/6_final.def $(LP_SPARE)/slack.tsv flow/spare_plan.py
-LP_SPARE_STAGE_INPUTS := $(LP)/6_final.def $(LP_SPARE)/plan.tcl flow/spare.tcl
-LP_SPARE_FINAL_INPUTS := $(LP_SPARE)/5_fill.def flow/finish.tcl
-LP_SPARE_GDS_INPUTS := $(LP_SPARE)/6_final.def flow/gds.py
-
-$(LP_SPARE)/slack.digest: $(LP_SPARE_SLACK_INPUTS) FORCE
-	$(call input_digest,$(LP_SPARE_SLACK_INPUTS),$(FINISH_ENV) $(LP_PERIOD))
-
-$(LP_SPARE)/plan.digest: $(LP_SPARE_PLAN_INPUTS) FORCE
-	$(call input_digest,$(LP_SPARE_PLAN_INPUTS),$(FINISH_ENV))
-
-$(LP_SPARE)/stage.digest: $(LP_SPARE_STAGE_INPUTS) FORCE
-	$(call input_digest,$(LP_SPARE_STAGE_INPUTS),$(FINISH_ENV))
-
-$(LP_SPARE)/final.digest: $(LP_SPARE_FINAL_INPUTS) FORCE
-	$(call input_digest,$(LP_SPARE_FINAL_INPUTS),$(FINISH_ENV))
-
-$(LP_SPARE)/gds.digest: $(LP_SPARE_GDS_INPUTS) FORCE
-	$(call input_digest,$(LP_SPARE_GDS_INPUTS),$(FINISH_ENV))
-
-$(LP_SPARE)/slack.tsv: $(LP_SPARE)/slack.digest
-	$(call finish_stage,flow/spare_slack.tcl,spare_slack,SPARE_FROM=$(LP)/6_final.odb \
-		SPARE_SPEF=$(LP_SPARE_SLACK_SPEF) SPARE_PERIOD=$(LP_PERIOD) SPARE_SLACK=$@)
-
-$(LP_SPARE)/plan.tcl: $(LP_SPARE)/plan.digest
-	$(FINISH_ENV) $(PYTHON_EXE) flow/spare_plan.py $(LP)/6_final.def $(LP_SPARE)/slack.tsv $@ $(LP_SPARE)/plan.rpt \
-		|| { rm -f $@; exit 1; }
-
-$(LP_SPARE)/5_fill.odb: $(LP_SPARE)/stage.digest
-	rm -f $@ $(LP_SPARE)/5_fill.def
-	$(call finish_stage,flow/spare.tcl,spare,SPARE_FROM=$(LP)/6_final.odb SPARE_PLAN=$(LP_SPARE)/plan.tcl SPARE_DIR=$(LP_SPARE))
-	@cat $(LP)/reports/spare.rpt
-
-$(LP_SPARE)/5_fill.def: $(LP_SPARE)/5_fill.odb ;
-
-$(LP_SPARE)/6_final.odb: $(LP_SPARE)/final.digest
-	rm -f $@
-	$(call finish_stage,flow/finish.tcl,spare_final,FINISH_FROM=$(LP_SPARE)/5_fill.odb FINAL=$(LP_SPARE)/6_final)
-
-$(LP_SPARE)/6_final.def $(LP_SPARE)/6_final.v $(LP_SPARE)/6_final.spef: $(LP_SPARE)/6_final.odb ;
-
-$(LP_SPARE)/6_final.gds: $(LP_SPARE)/gds.digest
-	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(LP_SPARE)/6_final.def $@
+$(eval $(call spare_stage,$(LP),$(LP_SPARE),$(LP_SIGNOFF_SPEF)/slow_1p08V_125C.spef,$(LP_PERIOD)))
 
 # Sign-off's extraction of the layout with spares, which its views and reports read
 .PHONY: lp-signoff-spef
