@@ -32,7 +32,11 @@ runs/icache_lp_layout.png: $(LP)/spare/6_final.def flow/picture.tcl
 
 # The 64-entry derivative's routed layout with its spares, and its units on the
 # derivative's outline, committed: make runs/icache_b64_layout.png runs/icache_b64_floorplan.png
-readme-pictures: runs/icache_b64_layout.png runs/icache_b64_floorplan.png
+readme-pictures: runs/icache_b64_layout.png runs/icache_b64_floorplan.png runs/icache_b64_spares.png
+
+# The derivative's spare cells over its logic, committed: make runs/icache_b64_spares.png
+runs/icache_b64_spares.png: $(B64_SPARE)/6_final.def flow/spare_picture.py
+	$(B64_FINISH_ENV) $(PYTHON_EXE) flow/spare_picture.py $< $@
 
 runs/icache_b64_layout.png: $(B64_SPARE)/6_final.def flow/picture.tcl
 	mkdir -p $(B64)/readme $(B64)/logs
