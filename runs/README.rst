@@ -254,3 +254,21 @@ it is committed as written.
      - 0
      - 0 (main deck; extra sets left out)
      - \-
+   * - 017 derivative with the held BTIC read, five BTIC word rows
+     - 64 entries, ``eco/btic-bubble.patch``
+     - global route, stopped: 1 gcell overflowed after repair at the upper BTIC SRAM's inner corner
+     - +0.082 after the tree (8.696 ns)
+     - 0
+     - \-
+     - 1
+     - \-
+     - \-
+   * - 017 derivative with both patches, seven BTIC word rows, spares
+     - 64 entries, ``eco/btic-bubble.patch`` and ``eco/btic-pointer.patch``
+     - routed, spare stage (135 clusters), sign-off
+     - +0.121 after the tree, +0.197 final (8.696 ns, flow)
+     - 0
+     - +0.056 (flow, fast)
+     - 0
+     - 0 router markers
+     - 0.651

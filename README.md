@@ -11,20 +11,94 @@ ECO that raises it to 115 MHz, spare cells added to the routed database (the spa
 revision), the next stepping's fix wired from those spares in metal only and signed
 off at 115 MHz (the fix revision), and a low-power stepping of that grade whose cache
 reads in the line of the last hit enable one way's SRAMs only (the low-power
-revision). A derivative with 64 BTIC entries on an outline of its own, `icache-b64`, has
-had its first full pass.
+revision). A derivative with 64 BTIC entries on an outline of its own, `icache-b64`, is a
+hand-off block of its own since release 1.4.
 
 ![Floorplan of the final layout: the 12 SRAMs by role and the standard cells coloured by unit, without wiring (make runs/icache_floorplan.png)](runs/icache_floorplan.png)
 
-The routed layout is in `runs/icache_layout.png`, and the low-power stepping's in
-`runs/icache_lp_layout.png`. The pictures come from `make`.
+The routed layout is in `runs/icache_layout.png`, the low-power stepping's in
+`runs/icache_lp_layout.png` and the derivative's in `runs/icache_b64_layout.png`. The
+pictures come from `make`.
 
 The design is described in `doc/`: *Instruction cache specification* (the plan, with
 floorplan, clocking and budgets), *Instruction cache interface* (what is seen at the ports
 and registers), *Integration notes*, *Design review*, *Instruction cache
 microarchitecture*, *Peripheral units of the instruction cache* and *Protocol models*.
 
-## 64-entry derivative (first pass)
+## Release 1.4
+
+Release 1.4 is commit 9ebbf95. It makes the 64-entry derivative, `icache-b64`, a
+hand-off block of its own: the BTIC bubble that its first pass saw is traced and removed,
+a replacement fault that the new BTIC cases found in every earlier revision is mended,
+and it carries spare cells and views built from sign-off's own extraction (design review
+items R1 to R5 of release 1.4). The recorded `make signoff` of this commit on a clean checkout and the runs with
+`--release` have not finished, so the sign-off figures of the derivative below come from
+single sign-off runs on the working build's spare layout (run record 017).
+
+| item | derivative with spares | run |
+|---|---|---|
+| setup at 8.696 ns, hold | +0.214 ns, +0.053 ns | sign-off `slack`, run record 017 |
+| workload power at 115 MHz | 38.75 mW (low-power stepping 38.00 mW) | sign-off `power`, run record 017 |
+| static IR drop | 0.139% (1.67 mV) | sign-off `ir`, run record 017 |
+| DRC, main deck | clean | sign-off `drc`, run record 017 |
+
+* **BTIC bubble.** A BTIC hit read the BTIC SRAMs even while the throttle held the cache
+  read back, so its group could reach stage S with L0 and L1 busy and was replayed from
+  its target through the cache, leaving the port empty for one or two cycles behind a
+  predicted branch. `make btic-bubble` counts such cycles: the low-power stepping loses
+  3.03 cycles per 1,000 instructions in 16-bit loops and 0.81 in mixed loops, and none in
+  32-bit loops or on the workload. The derivative holds the hit's row until there is
+  room (`eco/btic-bubble.patch`) and has none. The released revisions keep their RTL and
+  list the bubble under Known limitations of the specification.
+* **Erratum BTIC-1.** The new cancelled-allocation case of run 4 fails on the frozen
+  RTL, the fix revision and the low-power stepping: a redirect or INVALIDATE in the
+  second or third training cycle cancels an allocation without moving the round-robin
+  pointer, so the next new branch takes the wrong entry. Only the order of replacement
+  differs from the specification. Those revisions carry it as pending rows on `bench`,
+  `gatesim`, `coverage` and `mutants`, which is why they are OPEN at this release and
+  fail the release bars; coverage and mutants are not measured on them while a run
+  fails. The derivative mends it (`eco/btic-pointer.patch`). *Integration notes*,
+  section Errata.
+* **New BTIC cases.** Several taken entries in one group at every fetch offset, a
+  cancelled allocation and the replacements after it, and the entry that a parity error
+  frees, in run 4 at the design's entry count, on every revision.
+* **Planted faults.** The memo's kept-line compare and `byte_error[7]` held at 0, which
+  the testbench cannot reach, are `[[fault]]` entries of `icache-lp` and `icache-b64`,
+  caught by the lockstep (`faults` 2 of 2 on both). The derivative has a lockstep of its
+  own against its patches with the memo held off (`make lockstep-b64`).
+* **Spares on the derivative.** 135 clusters, 2,295 cells (5.8% of the instances, 4.4%
+  without tie cells, 4.4% of cell area), by the spare revision's rule on its own slack at
+  115 MHz, with no rule special to it; utilization 53.6%.
+* **Views from sign-off's extraction.** The Liberty views and `make reports` of the
+  low-power stepping and the derivative read sign-off's extraction of their final
+  layouts, one SPEF a corner, made in the build outside `build/signoff/`, and `make
+  check-views` holds each view to the SPEF it was built from. The views of releases 1.0
+  to 1.2 stay on their flows' SPEF: per port, their slack differs from timing on
+  sign-off's extraction by a median of +0.077 ns at slow setup (up to +0.278 ns on
+  `apb_paddr[2]`), -0.058 ns at slow hold, -0.038 ns at fast setup and +0.030 ns at fast
+  hold, while the worst port slacks move by at most 7 ps (run record 017).
+* **GDS.** The stream writer writes no dates, and two builds of the derivative (the
+  working build and the clean checkout) gave the same GDS bytes.
+* **Earlier releases.** The clean checkout's DEFs of the 110 MHz, clock-raise, spare,
+  fix and low-power revisions equal release 1.3's byte for byte, and clean checkouts of
+  releases 1.0 to 1.3 still build their DEFs byte for byte (run record 017).
+
+![The 64-entry derivative's 135 spare clusters (red) over its logic (blue) and SRAMs (grey) (make runs/icache_b64_spares.png)](runs/icache_b64_spares.png)
+
+The derivative's routed layout with its spares is in `runs/icache_b64_layout.png`.
+
+Open items and known limits:
+
+* The recorded release run and the runs with `--release` are not finished at this
+  commit.
+* Erratum BTIC-1 in every revision but the derivative (pending rows in `signoff/pending`).
+* `icache-eco:frozen` (`tool:` row), tried again with signoff 1.6d: same refusal.
+* The extra DRC sets on the derivative's GDS: four sets clean, the front-end and LU.c
+  sets running at this commit.
+
+## Earlier releases
+
+### 64-entry derivative, first pass
 
 `icache-b64` is the low-power stepping with `BTIC_ENTRIES` at 64, for loops with more
 taken branches than 48 entries hold (*Instruction cache specification*, section
@@ -66,7 +140,7 @@ the derivative:
   for every other revision. From a clean clone, the DEFs of releases 1.0 to 1.3 (base,
   spare, fix and low-power) came out byte for byte (run record 016).
 
-## Release 1.3
+### Release 1.3
 
 Release 1.3 is commit 27be31f. It adds the low-power stepping, `icache-lp`: the fix
 revision's RTL with a same-line way memo, built through the whole flow on the release
@@ -244,11 +318,11 @@ and the layout platform through `FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, testbench, coverage and mutants of the frozen RTL and of the patched copies of the fix revision, the low-power stepping and the 64-entry derivative; the fix's test on the frozen RTL; the short lockstep of both steppings and its broken memos; synthesis through global placement; equivalence of the placed netlist with the RTL; the early sign-off run; the floorplan check; the four-state reset check |
+| `make test` | the CI test: lock, design, testbench, coverage and mutants of the frozen RTL and of the patched copies of the fix revision, the low-power stepping and the 64-entry derivative; the fix's test on the frozen RTL; the short lockstep of both steppings and its broken memos; the BTIC bubble check and its run on the low-power stepping; synthesis through global placement; equivalence of the placed netlist with the RTL; the early sign-off run; the floorplan check; the four-state reset check |
 | `make` | the whole layout, the 115 MHz ECO, the spare, fix and low-power revisions and the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC under `build/icache/`, `build/icache/eco/`, `build/icache/fix/` and `build/icache/lp/spare/`, and the README pictures |
 | `make signoff` | the layout, the views, the reports, the own checks (floorplan, clock skew, top metal, scan shift, four-state, views, spare flops, the fix's equivalence and patch search, the ECO timing, the low-power stepping's layout checks and equivalence, the lockstep, the derivative's gate, layout checks, equivalence and BTIC loop) and the sign-off command for six revisions in two batches of three, each failing if free memory or disk falls under 5 GB (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make reports` | timing by mode, corner, path group and port group, clock insertion delay, and the workload's power and static IR drop, for the base, clock-raise, fix and low-power revisions |
-| `make check-views` | the LEF against the final DEF and the Liberty views against flat timing, for every revision with views at both corners (`make check-views-bad` shows it failing on two bad views) |
+| `make reports` | timing by mode, corner, path group and port group, clock insertion delay, and the workload's power and static IR drop, for the base, clock-raise, fix, low-power and 64-entry revisions; the last two on sign-off's own extraction of their final layouts |
+| `make check-views` | the LEF against the final DEF and the Liberty views against flat timing on the SPEF each was built from, for every revision with views at both corners (`make check-views-bad` shows it failing on two bad views, `make check-views-lp-bad` on a view built from another SPEF); `make views-signoff-offset` times the views of releases 1.0 to 1.2 against sign-off's extraction |
 | `make margin-study` | each layout stage's endpoint slack against the sign-off run's, for the repair margins, with the 20 endpoints nearest sign-off's worst |
 | `make eco` | the 115 MHz timing ECO rounds on the routed 110 MHz database (`eco/README.rst`) |
 | `make spare` | the spare revision: spare cell clusters added to the routed 110 MHz database (`eco/README.rst`); `make spare-handoff` writes *Spare flop connection* |
@@ -257,9 +331,9 @@ and the layout platform through `FLOW_HOME`.
 | `make check-spare-layouts` | the floorplan check and the scan shift on the spare and fix layouts, with the spare flops held to their ties (`make check-spare-bad` shows both failing on a spare flop on a clock leaf) |
 | `make drc-extra` | the kit's extra DRC rule sets on the 110 MHz GDS, in a drc-only run of their own (about five hours, run record 009) |
 | `make lp` | the low-power stepping: the patched copy (`make lp-source`), its synthesis, the whole flow on the release 1.0 floorplan and the spare stage (`flow/lp.mk`); `make equiv-lp` proves it, `make check-lp-layout` runs the own layout checks on it, `make lp-margin-study` pairs its stages' slack with sign-off's, `make lp-spare-handoff` writes *Spare flop connection of the low-power stepping* |
-| `make lockstep` | the lockstep of the fix revision's RTL and the low-power RTL, eight seeds (`make lockstep-short` for CI, `make lockstep-bad` on four broken copies, `make lockstep-workload` for the SRAM enables on the testbench's workload) |
+| `make lockstep` | the lockstep of the fix revision's RTL and the low-power RTL, eight seeds (`make lockstep-short` for CI, `make lockstep-bad` on four broken copies, `make lockstep-workload` for the SRAM enables on the testbench's workload); `make lockstep-b64` runs the derivative against its own patches with the memo held off |
 | `make power-breakdown` | sign-off's workload power of the base, fix, low-power and 64-entry revisions by group (`make check-power-breakdown-bad` shows it failing on a listing without a tag SRAM) |
-| `make b64-layout` | the 64-entry derivative: the patched copy (`make b64-source`), its synthesis and the whole flow on its own outline (`flow/b64.mk`); `make b64-gate` is the timing gate after the tree (`make b64-gate-bad` shows it failing), `make equiv-b64-synth` and `make equiv-b64` prove it, `make check-b64-layout` runs the own layout checks on it (`make check-b64-floorplan-bad` shows the floorplan check failing on a moved pin), `make check-b64-views` checks its views |
+| `make b64` | the 64-entry derivative: the patched copy (`make b64-source`), its synthesis, the whole flow on its own outline (`make b64-layout`) and the spare stage (`flow/b64.mk`); `make b64-gate` is the timing gate after the tree (`make b64-gate-bad` shows it failing), `make equiv-b64-synth` and `make equiv-b64` prove it, `make check-b64-layout` runs the own layout checks on it (`make check-b64-floorplan-bad` and `make check-b64-spare-count-bad` show them failing on a moved pin and on one spare cluster more), `make check-b64-views` checks its views, `make b64-spare-handoff` writes *Spare flop connection of the 64-entry derivative*, and `signoff/icache-b64-drc-extra.toml` runs the extra DRC sets on it |
 | `make btic-loop` | a directed loop of 56 and 64 taken branches on the low-power and the derivative's RTL, with cycles and predicted branches per pass |
 | `make btic-bubble` | cycles in which a predicted taken branch waits at the port for its target, on the workload and on directed loops of 16-bit, 32-bit and mixed code, low-power and derivative RTL; the derivative must have none (`make btic-bubble-bad` shows the check failing on the low-power stepping) |
 | `make model` | the two Murphi models of the refill protocol and the fetch pipeline, with the way memo (outside CI); `make model-bad` runs three broken memos |
@@ -291,7 +365,10 @@ pin). For the 64-entry derivative, `make b64-gate` holds worst setup after the c
 within 5% of the period (`make b64-gate-bad`), and `make check-b64-layout` runs the
 floorplan, scan shift, clock skew, top-metal and four-state checks on its layout and
 netlist (`make check-b64-floorplan-bad` shows the floorplan check failing on a pin moved
-to the wrong edge). Each was seen to fail on a bad input. The SDC sets no
+to the wrong edge) and counts its spare flops against the plan's clusters (`make
+check-b64-spare-count-bad`). `make btic-bubble` counts the cycles in which a predicted
+branch waits at the port for its target and fails on the low-power stepping (`make
+btic-bubble-bad`). Each was seen to fail on a bad input. The SDC sets no
 clock-path slew limit, so no clock slew script is needed. Flat timing across a hierarchy
 does not apply, since the block is flat.
 
