@@ -40,7 +40,10 @@ B64_DIE_HEIGHT := 937.44
 B64_BTIC_CAPTURE_ROWS := 7
 B64_PERIOD := $(LP_PERIOD)
 B64_NETLIST := $(B64)/synth/$(DESIGN).v
-B64_LAYOUT_ENV := $(filter-out NETLIST=% RESULTS=% REPORTS=%,$(LP_LAYOUT_ENV)) \
+KIT_SRAM_LEFS := $(foreach sram,$(LAYOUT_SRAMS),$(LAYOUT_SRAM_VIEWS)/lef/$(sram).lef)
+B64_SRAM_LEFS := $(foreach sram,$(LAYOUT_SRAMS),$(B64)/lef/$(sram).lef)
+B64_LAYOUT_ENV := $(subst SRAM_LEFS="$(KIT_SRAM_LEFS)",SRAM_LEFS="$(B64_SRAM_LEFS)",\
+	$(filter-out NETLIST=% RESULTS=% REPORTS=%,$(LP_LAYOUT_ENV))) \
 	NETLIST=$(B64_NETLIST) RESULTS=$(B64) REPORTS=$(B64)/reports \
 	DIE_WIDTH=$(B64_DIE_WIDTH) DIE_HEIGHT=$(B64_DIE_HEIGHT) BTIC_CAPTURE_ROWS=$(B64_BTIC_CAPTURE_ROWS)
 B64_FINISH_ENV := $(B64_LAYOUT_ENV) $(FINISH_SETTINGS)
@@ -58,8 +61,19 @@ b64-cts: $(B64)/3_cts.odb
 b64-layout: $(B64)/6_final.gds $(B64)/6_final.v $(B64)/6_final.spef
 b64-pictures: $(B64)/2_place_layout.png $(B64)/6_final_layout.png
 
+# SRAM views of the derivative's layout
+# The kit's SRAM LEFs give each input's gate area on Metal3 only, so the router's antenna
+# check starts at Metal3, while sign-off counts the pin's Metal2 wiring too and failed an
+# address net of a predecode SRAM at a ratio of 213 against 200. The derivative's layout
+# reads a copy that gives the same gate area on Metal2 as well, so that its antenna repair
+# sees what sign-off sees. Only the antenna lines differ from the kit's.
+$(B64_SRAM_LEFS): $(B64)/lef/%.lef: $(LAYOUT_SRAM_VIEWS)/lef/%.lef
+	mkdir -p $(@D)
+	awk '{ print } /^ *ANTENNAGATEAREA .* LAYER Metal3 ;/ { line = $$0; sub(/Metal3/, "Metal2", line); print line }' $< > $@
+	grep -q 'ANTENNAGATEAREA .* LAYER Metal2 ;' $@ || { rm -f $@; echo "$@: no gate area on Metal2"; exit 1; }
+
 # Stages of release 1.0 on the derivative's netlist and databases
-$(eval $(call layout_revision,$(B64),$(B64_NETLIST)))
+$(eval $(call layout_revision,$(B64),$(B64_NETLIST),$(B64_SRAM_LEFS)))
 
 # Spare stage at 115 MHz
 # The spare revision's rule on the routed derivative: cell slack from sign-off's

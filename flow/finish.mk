@@ -151,12 +151,13 @@ $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef: $(ECO)/6_final.odb ;
 $(ECO)/6_final.gds: $(BUILD)/eco_gds.digest
 	$(FINISH_ENV) $(PYTHON_EXE) flow/gds.py $(ECO)/6_final.def $@
 
-# Whole flow of a revision built from its own netlist: $(call layout_revision,FOLDER,NETLIST)
-# gives FOLDER the stages of release 1.0, each on the databases in FOLDER. The revision's
-# settings (LAYOUT_ENV, FINISH_ENV, logs and reports) are target-specific variables of FOLDER.
+# Whole flow of a revision built from its own netlist: $(call layout_revision,FOLDER,NETLIST,
+# MORE) gives FOLDER the stages of release 1.0, each on the databases in FOLDER, with the
+# files MORE among the floorplan's inputs. The revision's settings (LAYOUT_ENV, FINISH_ENV,
+# logs and reports) are target-specific variables of FOLDER.
 define layout_revision
-$(1)/1_floorplan.digest: $(2) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS)) FORCE
-	$$(call input_digest,$(2) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS)))
+$(1)/1_floorplan.digest: $(2) $(3) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS)) FORCE
+	$$(call input_digest,$(2) $(3) $(filter-out $(LAYOUT_NETLIST),$(FLOORPLAN_INPUTS)))
 
 $(1)/2_1_gpl.digest: $(patsubst $(BUILD)/%,$(1)/%,$(GLOBAL_PLACE_INPUTS)) FORCE
 	$$(call input_digest,$(patsubst $(BUILD)/%,$(1)/%,$(GLOBAL_PLACE_INPUTS)))

@@ -22,8 +22,8 @@ def main():
     # LEF and GDS views
     # The LEF files are given with full paths, because the technology's own list counts
     # from the DEF's folder and a miss there only drops the vias with a warning.
-    sram_lefs = os.environ["SRAM_LEFS"].split()
-    lef_files = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + sram_lefs
+    sram_lefs = [os.path.abspath(path) for path in os.environ["SRAM_LEFS"].split()]
+    lef_files = [os.path.abspath(os.environ["TECH_LEF"]), os.path.abspath(os.environ["CELL_LEF"])] + sram_lefs
     gds_files = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
     for lef in sram_lefs:
         name = os.path.splitext(os.path.basename(lef))[0]
