@@ -222,9 +222,3 @@ b64-lookup-signoff: $(B64)/6_final.odb flow/slack_pairs.tcl
 		$(PNR) -exit flow/slack_pairs.tcl > $(B64_GATE)/6_final_signoff.log 2>&1 || { tail -20 $(B64_GATE)/6_final_signoff.log; exit 1; }
 	@sort -t'	' -k2 -g $(B64_GATE)/6_final_signoff.tsv | head -5
 	@cat $(B64_GATE)/6_final_signoff.lookup
-
-# The views check on the derivative alone (make check-views runs it with every revision)
-.PHONY: check-b64-views
-check-b64-views: $(B64_HANDOFF) scripts/check_views.tcl scripts/check_views.py
-	$(call view_sessions,$(B64_CHECKS)/views,$(B64_VIEW_REVISION),slow fast)
-	$(call view_judge,$(B64_CHECKS)/views,$(B64_VIEW_REVISION),slow fast)

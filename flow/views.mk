@@ -199,3 +199,10 @@ views-signoff-offset: $(HANDOFF) $(ECO_HANDOFF) $(FIX_HANDOFF) $(VIEW_OFFSET_SPE
 	-$(call view_judge,$(VIEW_OFFSET)/results,$(VIEW_OFFSET_REVISIONS),slow fast) > $(VIEW_OFFSET)/offset.txt
 	@grep -v '^FAIL [a-z]* [a-z]*: [^ ]* \(setup\|hold\): ' $(VIEW_OFFSET)/offset.txt
 	@! grep -q 'cannot check' $(VIEW_OFFSET)/offset.txt
+
+# The views check on the derivative alone (make check-views runs it with every revision).
+# It stands after the hand-off lists, so that its prerequisites are known when it is read.
+.PHONY: check-b64-views
+check-b64-views: $(B64_HANDOFF) scripts/check_views.tcl scripts/check_views.py
+	$(call view_sessions,$(B64_CHECKS)/views,$(B64_VIEW_REVISION),slow fast)
+	$(call view_judge,$(B64_CHECKS)/views,$(B64_VIEW_REVISION),slow fast)
