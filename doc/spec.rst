@@ -1152,6 +1152,13 @@ the upper SRAM's inner corner, where the capture buffer's wires to the SRAM's wr
 turn round it, so the rows went to seven, which spreads those wires over a taller band
 (run record "Release 1.4"). The other revisions keep the placement of release 1.0.
 
+The kit's SRAM LEFs give each input's gate area on Metal3 only, so the router counts an
+SRAM input's antenna ratio from Metal3 up, while sign-off counts the pin's Metal2 wiring
+too. One address net of the derivative broke sign-off's rule that way (213 against 200).
+The derivative's layout therefore reads a run-time copy of the three SRAM LEFs that gives
+the same gate area on Metal2 as well, and its antenna repair treats such nets. The other
+revisions keep the kit's LEFs, and their sign-off passes ``antenna``.
+
 Held BTIC read
 --------------
 
