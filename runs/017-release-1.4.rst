@@ -184,12 +184,96 @@ and +0.030 ns at fast hold. The worst port slacks barely move: slow setup 0.749 
 The GDS writer now writes no timestamps. The low-power spare GDS built three times gave
 one md5, and the old file differed only in 487 date records.
 
-Sign-off on the working build
------------------------------
+Recorded sign-off of commit 9ebbf95
+-----------------------------------
 
-Single sign-off runs on the working build's spare layout of the derivative (the same DEF
-and GDS bytes as the clean checkout's): ``--only drc`` PASS (590 rules, 948 s),
-``--only slack,electrical`` setup +0.214 ns (tag SRAM 0 to ``memo_shut[1]``) and hold
-+0.053 ns at the fast corner (``capture_lengths[2]`` to the target SRAM's ``A_DIN[33]``),
-electrical 19 of 19, ``--only power,ir`` 38.75 mW at 115 MHz and 0.139% (1.67 mV) of IR
-drop, ``--only faults`` 2 of 2. The recorded release run had not finished at this commit.
+``make signoff`` ran on a clean checkout of commit 9ebbf95 (an empty build folder), at 8
+threads for the layout and 3 cores for each of the three sign-off runs of a batch, while
+the extra DRC sets held four other cores (signoff 1.6d)::
+
+    make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=3
+
+It rebuilt every layout, the views with their extractions, the reports and the own
+checks (the lockstep of the low-power stepping and of the derivative, 8 seeds of 2
+million cycles each, among them) and ran the two batches. It took 144 min 15 s, about an
+hour of it before the sign-off runs, and ended with status 2, because the derivative failed::
+
+    SIGNOFF OPEN icache-base (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN icache-eco (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, frozen
+    SIGNOFF OPEN icache-spare (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN icache-fix (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN icache-lp (not signed off): 27 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF FAIL icache-b64 (not signed off): 30 passed; failed: antenna
+
+The open items of the five older revisions are the rows of erratum BTIC-1, and the clock
+raise's ``tool:`` row. Their timing, power and IR figures equal release 1.3's:
+
+================== ============ ============ ============ ============ ============
+figure             icache-base  icache-eco   icache-spare icache-fix   icache-lp
+================== ============ ============ ============ ============ ============
+clk period         9.09 ns      8.696 ns     9.09 ns      8.696 ns     8.696 ns
+setup, slow        +0.709 ns    +0.315 ns    +0.705 ns    +0.310 ns    +0.402 ns
+hold, fast         +0.026 ns    +0.026 ns    +0.027 ns    +0.027 ns    +0.072 ns
+workload power     56.15 mW     58.64 mW     56.18 mW     58.68 mW     38.00 mW
+IR drop            0.27%        0.29%        0.27%        0.29%        0.20%
+utilization        52.4%        52.4%        53.1%        53.1%        53.3%
+================== ============ ============ ============ ============ ============
+
+Free memory and disk were sampled every 10 s through each batch (``make signoff``'s
+floor is 5 GB):
+
+========================== ================== ==================
+batch                      lowest free memory lowest free disk
+========================== ================== ==================
+1 (base, eco, spare)       13.0 GB            50.7 GB
+2 (fix, lp, b64)           8.3 GB             45.2 GB
+========================== ================== ==================
+
+Antenna fault of the derivative
+-------------------------------
+
+::
+
+    FAIL  antenna      0 of 1 items passed, 236 s
+        fail nets: 1 nets break an antenna rule: net17168 on Metal3 at
+        g_way[2].u_predecode_sram.u_macro/A_ADDR[8] (ratio 213.38, at most 200.00)
+
+The router's own check and the spare stage's had passed this net. The kit's SRAM LEF
+gives the address pin's gate area on Metal3 only (``ANTENNAGATEAREA 0.20085 LAYER
+Metal3``), so the router counts the pin's ratio from Metal3 up (47.75 at Metal3), while
+sign-off counts the Metal2 wiring as well (169.78 at Metal2, 213.38 at Metal3). A check
+with the gate area also given on Metal2 found this net and one more (``net15217``). The
+derivative's layout now reads a run-time copy of the three SRAM LEFs with that line added
+(commit 484d771, ``flow/b64.mk``), so the router's antenna repair treats both nets; the
+other revisions keep the kit's LEFs and their DEFs. The derivative was rebuilt from the
+floorplan (placement and slack unchanged, the repaired nets rerouted) and its spare stage
+rerun with the same 135 clusters, and sign-off's ``antenna`` then passed.
+
+The derivative's recorded sign-off on a clean checkout of the repaired commit first ran
+beside the release runs of the other revisions and two extra DRC runs, and the machine
+ran out of memory 29 min in (the kernel killed the sign-off command, and its resource log
+read 0 MB free). It was started again with only the release runs beside it.
+
+Extra DRC
+---------
+
+The extra rule sets ran once on the derivative's GDS of commit 9ebbf95, in a drc-only run
+pinned to four cores (``signoff/icache-b64-drc-extra.toml``, patience 1.3), from 17:05:
+
+============================================ ============ =========
+rule set                                     time (min)   markers
+============================================ ============ =========
+main deck, front end                         9.6          0
+main deck, back end                          7.9          0
+main deck, wells                             9.7          0
+extra 1, latch-up LU.a                       18.6         0
+extra 2, latch-up LU.d                       17.4         0
+extra 3, latch-up LU.d1                      18.0         0
+extra 5, metal, metal fill and slots         9.5          0
+extra 0, front end                           not finished at this commit
+extra 4, latch-up LU.c and LU.c1             not finished at this commit
+============================================ ============ =========
+
+That GDS differs from the final one only in the wiring and diodes of the two repaired
+nets. A second run on the final GDS was stopped when the machine ran out of memory, with
+no set finished.
