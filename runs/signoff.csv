@@ -1,19 +1,19 @@
 name,figure,value
 icache-b64,bench_hit_ipc_x100,195
 icache-b64,bench_hit_latency_cycles,4
-icache-b64,cell_area_um2,673110
+icache-b64,cell_area_um2,706052
 icache-b64,core_area_um2,3.41169e+06
 icache-b64,die_area_um2,3.51518e+06
-icache-b64,excepted_endpoints,1966
+icache-b64,excepted_endpoints,1970
 icache-b64,exceptions,18
-icache-b64,hold_slack_ns,0.070818
+icache-b64,hold_slack_ns,0.053047
 icache-b64,max_delays_ns,48.696
 icache-b64,period_ns,8.696
-icache-b64,power_mw,38.8884
-icache-b64,setup_slack_ns,0.420958
-icache-b64,synth_cells,30245
-icache-b64,timed_endpoints,24051
-icache-b64,wire_length_um,3.76904e+06
+icache-b64,power_mw,38.746
+icache-b64,setup_slack_ns,0.213929
+icache-b64,synth_cells,30623
+icache-b64,timed_endpoints,24087
+icache-b64,wire_length_um,3.77314e+06
 icache-base,bench_hit_ipc_x100,195
 icache-base,bench_hit_latency_cycles,4
 icache-base,cell_area_um2,596045
