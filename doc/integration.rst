@@ -181,7 +181,8 @@ It carries 135 clusters of spare cells, placed by the rule of the spare revision
 own slack at 115 MHz. *Spare flop connection of the 64-entry derivative* lists its spare
 flops with their nearest clock leaves and chain links (``make b64-spare-handoff``). A
 metal-only change to it follows the fix revision's stage, which has not run on this
-layout. The figures of release 1.4 are in run record "Release 1.4".
+layout. At 115 MHz it meets setup by +0.214 ns and hold by +0.053 ns and draws 38.75 mW
+on the workload (run record "Release 1.4").
 
 Spare cells and metal-only changes
 ----------------------------------

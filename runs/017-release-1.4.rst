@@ -249,10 +249,106 @@ other revisions keep the kit's LEFs and their DEFs. The derivative was rebuilt f
 floorplan (placement and slack unchanged, the repaired nets rerouted) and its spare stage
 rerun with the same 135 clusters, and sign-off's ``antenna`` then passed.
 
-The derivative's recorded sign-off on a clean checkout of the repaired commit first ran
-beside the release runs of the other revisions and two extra DRC runs, and the machine
-ran out of memory 29 min in (the kernel killed the sign-off command, and its resource log
-read 0 MB free). It was started again with only the release runs beside it.
+Recorded sign-off of the derivative
+-----------------------------------
+
+A clean checkout of commit 484d771 (with 3c6849e, which makes ``check-b64-views`` build
+the views it checks) built the low-power stepping and the derivative and ran the
+derivative's own checks in 7 min 41 s (``make lp b64 check-b64-layout check-b64-views
+equiv-b64-synth equiv-b64``): floorplan check 51.9% placed and 53.6% with spares, 135
+spare flops found by name by the floorplan check and the scan shift, nine chains
+shifting, skew 0.238 / 0.125 ns, port registers at most 0.179 ns from the mean, top
+metal, four-state on RTL and routed netlist, views check PASS, both proofs EQUIVALENT.
+Its spare DEF and GDS equal the working build's byte for byte, and its low-power spare
+DEF equals release 1.3's. The first sign-off run shared the machine with the release runs
+of the other revisions and two extra DRC runs, and the kernel killed it for want of
+memory 29 min in (its resource log read 0 MB free). Run again beside one other sign-off::
+
+    signoff run signoff/icache-b64.toml -j 6 --record
+
+gave, in 26 min 43 s, with at least 16.8 GB of memory and 37.0 GB of disk free::
+
+    SIGNOFF PASS icache-b64: 31 passed; not applicable: rebuilt, levels, record
+    PASS  antenna      1 of 1 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  faults       2 of 2 items passed
+    PASS  mutants      2 of 2 items passed (29 of 30, 19 of 20)
+    PASS  goals        4 of 4 items passed
+
+============================ ================== ==================
+figure                       run record 016     this run
+============================ ================== ==================
+synthesized cells            30,245             30,623
+placed cells                 39,850             42,006 (spares)
+utilization                  52.6%              53.6%
+setup, slow, 8.696 ns        +0.421 ns          +0.214 ns
+hold, fast                   +0.071 ns          +0.053 ns
+workload power, 115 MHz      38.89 mW           38.75 mW
+IR drop                      0.21%              0.14%
+die area                     3,515,175 um2      3,515,175 um2
+============================ ================== ==================
+
+Setup is shorter because both patches put logic on the fetch address and BTIC paths (the
+worst path runs from tag SRAM 0 to ``memo_shut[1]``). Power by group, from ``make
+power-breakdown`` on the recorded runs, in mW:
+
+=================== ========== ==========
+group               lp-115     b64-115
+=================== ========== ==========
+data SRAMs          10.049     10.048
+predecode SRAMs     5.287      5.287
+tag SRAMs           1.861      1.861
+BTIC SRAMs          0.600      0.599
+clock network       5.303      5.487
+registers           10.117     10.380
+other logic         4.768      5.072
+leakage             0.010      0.011
+total               37.996     38.746
+=================== ========== ==========
+
+Release bars
+------------
+
+Each revision was then judged with the release bars (``--release``) on the same builds,
+base, eco and spare together at 4 cores each, then fix and low-power, and the derivative
+on its own checkout::
+
+    SIGNOFF FAIL icache-base (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim
+    SIGNOFF FAIL icache-eco (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, frozen
+    SIGNOFF FAIL icache-spare (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim
+    SIGNOFF FAIL icache-fix (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim
+    SIGNOFF FAIL icache-lp (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim
+    SIGNOFF PASS icache-b64: 32 passed; not applicable: rebuilt, levels
+
+The release bars allow no open item, so erratum BTIC-1 and the clock raise's ``tool:``
+row fail there. Every other item passed, ``record`` among them (the figures within 2% of
+the recorded run's). The first batch kept at least 9.3 GB of memory and 39.9 GB of disk
+free. In the second the machine ran out of memory while the derivative's first recorded
+run and two extra DRC runs shared it, and the low-power run died without a verdict; run
+again beside the derivative's run alone, it gave the line above in 29 min 53 s with at
+least 22.2 GB of memory free. The derivative's run took 24 min 3 s.
+
+Earlier releases
+----------------
+
+The clean checkout of 9ebbf95 built the 110 MHz, clock-raise, spare, fix and low-power
+DEFs (before and after its spares) equal, byte for byte, to release 1.3's, and the
+derivative's clean checkout gave the same low-power spare DEF again. Each earlier release
+was also checked out clean into a folder of its own and built at 8 threads:
+
+======== ========= =============== ========== ===========================================
+release  commit    command         time       result
+======== ========= =============== ========== ===========================================
+1.0      1d6dfd9   ``make gds``    2 min 12 s 110 MHz DEF equal to release 1.3's build
+1.1      3c719f2   ``make fix``    2 min 49 s 110 MHz DEF equal; its fix DEF (md5
+                                              1a3b688e) had no stored copy to compare
+1.2      120d192   ``make fix``    6 min 11 s 110 MHz, spare and fix DEFs equal
+1.3      27be31f   ``make lp``     5 min 14 s low-power DEFs before and after the spares
+                                              equal
+======== ========= =============== ========== ===========================================
+
+The clock raise's ``tool:`` row was tried again with signoff 1.6d (``--only frozen``) and
+gave the same "frozen.start is the final layout itself".
 
 Extra DRC
 ---------
@@ -270,10 +366,14 @@ extra 1, latch-up LU.a                       18.6         0
 extra 2, latch-up LU.d                       17.4         0
 extra 3, latch-up LU.d1                      18.0         0
 extra 5, metal, metal fill and slots         9.5          0
-extra 0, front end                           not finished at this commit
-extra 4, latch-up LU.c and LU.c1             not finished at this commit
+extra 0, front end                           over 234     unknown
+extra 4, latch-up LU.c and LU.c1             over 234     unknown
 ============================================ ============ =========
 
-That GDS differs from the final one only in the wiring and diodes of the two repaired
-nets. A second run on the final GDS was stopped when the machine ran out of memory, with
-no set finished.
+The front-end and LU.c sets had not finished when the run's time-out of 234 min ended it
+at 21:08 (``ERROR drc``, "klayout had not finished after 234 minutes"), so their markers
+are not known. The front-end set took 197 min on the release 1.0 GDS with four idle cores;
+here the four pinned cores were shared with other runs after 18:00. LU.c has not
+finished on any layout of this block. That GDS differs from the final one only in the wiring and diodes of the two repaired
+nets. A second run on the final GDS was stopped by hand after the machine ran out of
+memory, to give the sign-off room, before any set had finished.

@@ -27,20 +27,27 @@ microarchitecture*, *Peripheral units of the instruction cache* and *Protocol mo
 
 ## Release 1.4
 
-Release 1.4 is commit 9ebbf95. It makes the 64-entry derivative, `icache-b64`, a
+Release 1.4 is commit 484d771. It makes the 64-entry derivative, `icache-b64`, a
 hand-off block of its own: the BTIC bubble that its first pass saw is traced and removed,
 a replacement fault that the new BTIC cases found in every earlier revision is mended,
 and it carries spare cells and views built from sign-off's own extraction (design review
-items R1 to R5 of release 1.4). The recorded `make signoff` of this commit on a clean checkout and the runs with
-`--release` have not finished, so the sign-off figures of the derivative below come from
-single sign-off runs on the working build's spare layout (run record 017).
+items R1 to R5 of release 1.4). The figures come from `make signoff` on a clean checkout
+of commit 9ebbf95 with `SIGNOFF_FLAGS=--record` (144 min, both batches at least 8.3 GB of
+memory and 45 GB of disk free), followed by a run of each revision with `--release` in the same two batches. The
+derivative failed `antenna` there on one SRAM address net, which commit 484d771 repairs
+in the derivative's layout alone, so the derivative's figures come from a clean checkout
+of that commit (`make lp b64` and its own checks, then its sign-off with `--record` and
+with `--release`). Every other DEF is the same in both commits (run record 017, figures in
+`runs/signoff.csv`). Later commits change documents, records and pictures.
 
-| item | derivative with spares | run |
-|---|---|---|
-| setup at 8.696 ns, hold | +0.214 ns, +0.053 ns | sign-off `slack`, run record 017 |
-| workload power at 115 MHz | 38.75 mW (low-power stepping 38.00 mW) | sign-off `power`, run record 017 |
-| static IR drop | 0.139% (1.67 mV) | sign-off `ir`, run record 017 |
-| DRC, main deck | clean | sign-off `drc`, run record 017 |
+| revision | what it is | `make signoff --record` | `--release` |
+|---|---|---|---|
+| icache-base | 110 MHz, from the RTL of release 1.0 | SIGNOFF OPEN on erratum BTIC-1 (`bench`, `coverage`, `mutants`, `gatesim`) | SIGNOFF FAIL on the same four |
+| icache-eco | 115 MHz clock raise on the 110 MHz database, no cell changed | SIGNOFF OPEN on BTIC-1 and `frozen` (`tool:` row) | SIGNOFF FAIL on the same five |
+| icache-spare | 110 MHz database with 107 clusters of spare cells | SIGNOFF OPEN on BTIC-1 | SIGNOFF FAIL on BTIC-1 |
+| icache-fix | the stepping: the parity fix on a spare OR gate, metal only, 115 MHz | SIGNOFF OPEN on BTIC-1 | SIGNOFF FAIL on BTIC-1 |
+| icache-lp | the low-power stepping, 96 spare clusters, 115 MHz | SIGNOFF OPEN on BTIC-1 | SIGNOFF FAIL on BTIC-1 |
+| icache-b64 | the 64-entry derivative with the held BTIC read and the pointer fix, its own outline, 135 spare clusters, 115 MHz | SIGNOFF PASS (commit 484d771) | SIGNOFF PASS (32 passed, `record` 17 of 17) |
 
 * **BTIC bubble.** A BTIC hit read the BTIC SRAMs even while the throttle held the cache
   read back, so its group could reach stage S with L0 and L1 busy and was replayed from
@@ -81,20 +88,68 @@ single sign-off runs on the working build's spare layout (run record 017).
   working build and the clean checkout) gave the same GDS bytes.
 * **Earlier releases.** The clean checkout's DEFs of the 110 MHz, clock-raise, spare,
   fix and low-power revisions equal release 1.3's byte for byte, and clean checkouts of
-  releases 1.0 to 1.3 still build their DEFs byte for byte (run record 017).
+  releases 1.0, 1.2 and 1.3 still build theirs byte for byte. Release 1.1's checkout
+  built its 110 MHz DEF byte for byte, and its fix DEF had no stored copy to compare with
+  (run record 017).
+* **Antenna.** The recorded run of commit 9ebbf95 failed the derivative's `antenna` on
+  one SRAM address net (ratio 213 against 200), because the kit's SRAM LEFs give the
+  gate area on Metal3 only and the router counted from there. The derivative's layout
+  now reads LEF copies that give it on Metal2 as well (commit 484d771), and passes.
 
 ![The 64-entry derivative's 135 spare clusters (red) over its logic (blue) and SRAMs (grey) (make runs/icache_b64_spares.png)](runs/icache_b64_spares.png)
 
 The derivative's routed layout with its spares is in `runs/icache_b64_layout.png`.
 
+The derivative's figures (recorded sign-off of 484d771 and the own checks of that
+checkout, run record 017):
+
+| item | value |
+|---|---|
+| die | 3,749.76 x 937.44 um, 3,515,175 um2 (locked goal at most 3,515,176 um2) |
+| cells | 30,623 synthesized (28,909 logic cells), 42,006 placed with spares |
+| utilization, scan-inserted cells and SRAMs over the core | 51.9% placed, 53.6% with the spares |
+| setup at 8.696 ns, slow corner / hold, fast corner | +0.214 ns / +0.053 ns |
+| workload power at 115 MHz | 38.75 mW (SRAMs 17.80, clock 5.49, registers 10.38, other logic 5.07, leakage 0.01); low-power stepping 38.00 mW |
+| static IR drop | 0.14% (1.67 mV) |
+| DRC main deck, LVS, antenna | clean, passed, passed |
+| extra DRC sets | main deck 0; on the GDS of 9ebbf95, LU.a, LU.d, LU.d1 and the metal set 0 markers, the front-end and LU.c sets unfinished at the 234 min time-out |
+| mutants, coverage | 29 of 30 and 19 of 20; 100% lines and branches |
+| planted faults | 2 of 2 caught by the lockstep |
+| BTIC bubble | none (low-power stepping 3.03 cycles lost per 1,000 instructions in 16-bit loops) |
+| clock skew, port registers from the mean | 0.238 / 0.125 ns, 0.179 ns (own skew script) |
+| spares | 135 clusters, 2,295 cells, 5.8% of the instances |
+
 Open items and known limits:
 
-* The recorded release run and the runs with `--release` are not finished at this
-  commit.
-* Erratum BTIC-1 in every revision but the derivative (pending rows in `signoff/pending`).
-* `icache-eco:frozen` (`tool:` row), tried again with signoff 1.6d: same refusal.
-* The extra DRC sets on the derivative's GDS: four sets clean, the front-end and LU.c
-  sets running at this commit.
+* Erratum BTIC-1 in the frozen RTL, the fix revision and the low-power stepping (pending
+  rows on `bench`, `gatesim`, `coverage` and `mutants` of `icache-base`, `icache-eco`,
+  `icache-spare`, `icache-fix` and `icache-lp`): those revisions are OPEN and fail the
+  release bars, and their coverage and mutants are not measured while the case fails. The
+  figures of release 1.3 (100% lines and branches, 29 of 30 and 20 of 20 mutants) were the
+  last ones measured.
+* `icache-eco:frozen` (`tool:` row), tried again with signoff 1.6d: "frozen.start is the
+  final layout itself".
+* The BTIC replay bubble stays in every revision but the derivative (3.03 cycles lost per
+  1,000 instructions in 16-bit loops on the low-power stepping).
+* The extra DRC sets ran only on the derivative's GDS of commit 9ebbf95, before the
+  antenna repair changed the wiring of two nets: four sets found no marker, and the
+  front-end and latch-up LU.c sets had not finished at the 234 min time-out. A run on the
+  final GDS was stopped before any set ended. LU.c has never finished on any layout of
+  this block.
+* The derivative's layout reads SRAM LEF copies with the gate area on Metal2; the other
+  revisions keep the kit's LEFs, on which the router's antenna check starts at Metal3.
+  Their sign-off `antenna` passes.
+* The metal-only fix stage has not run on the low-power stepping or the derivative, and
+  handles one-net patches only.
+* The bench does not place a redirect in the cycle right after a training redirect, nor
+  a cancellation by INVALIDATE or CTRL.BTIC_EN (*tb/README.rst*, Limits of the checks).
+* The parity-freed BTIC case has no mutation that only it catches.
+* The open items of release 1.3 that this release did not close stand: the latch-up set
+  LU.c never finished on any layout, spares above 3% of instances, the frozen flow's
+  stages read setup up to 0.58 ns optimistic, and the views of releases 1.0 to 1.2 read
+  the flow's SPEF.
+* The known limitations of the design are in *Instruction cache specification*, section
+  Known limitations.
 
 ## Earlier releases
 
