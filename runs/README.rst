@@ -272,3 +272,12 @@ it is committed as written.
      - 0
      - 0 router markers
      - 0.651
+   * - 017 release 1.4, derivative with SRAM LEF copies for antenna repair
+     - 64 entries, both patches, 135 spare clusters
+     - sign-off, SIGNOFF PASS (record and release); five older revisions OPEN on erratum BTIC-1
+     - +0.214 (sign-off, 8.696 ns)
+     - 0
+     - +0.053 (sign-off, fast)
+     - 0
+     - 0 (main deck); extra sets: four 0, front end and LU.c unfinished
+     - 0.651

@@ -38,7 +38,8 @@ derivative failed `antenna` there on one SRAM address net, which commit 484d771 
 in the derivative's layout alone, so the derivative's figures come from a clean checkout
 of that commit (`make lp b64` and its own checks, then its sign-off with `--record` and
 with `--release`). Every other DEF is the same in both commits (run record 017, figures in
-`runs/signoff.csv`). Later commits change documents, records and pictures.
+`runs/signoff.csv`). Later commits change documents, records and pictures, and define
+`make check-b64-views` after the views it checks.
 
 | revision | what it is | `make signoff --record` | `--release` |
 |---|---|---|---|
