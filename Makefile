@@ -30,16 +30,18 @@ include scripts/checks.mk
 include scripts/lockstep.mk
 include scripts/btic_loop.mk
 include scripts/btic_bubble.mk
+include scripts/bench_bad.mk
 
 # Continuous integration: the function checks of the frozen RTL and of the patched copies
 # of both steppings and the 64-entry derivative, side by side, the fix's test on the
 # frozen RTL, the short lockstep of the two steppings and its runs on broken memos, the
-# BTIC bubble check on the low-power and derivative RTL,
+# BTIC bubble check on the low-power and derivative RTL, the testbench on planted faults
+# (beside the function checks, since its builds run on one core each),
 # the flow through global placement with its equivalence proof, the early sign-off run and
 # the floorplan check
 test:
 	signoff lock
-	$(MAKE) ci-function
+	$(MAKE) -j2 ci-function bench-bad
 	$(MAKE) fix-test-frozen lp-bench-equal
 	$(MAKE) lockstep-short lockstep-bad
 	$(MAKE) btic-bubble btic-bubble-bad

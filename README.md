@@ -469,7 +469,7 @@ and the layout platform through `FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, testbench, coverage and mutants of the frozen RTL and of the patched copies of the fix revision, the low-power stepping and the 64-entry derivative; the fix's test on the frozen RTL; the short lockstep of both steppings and its broken memos; the BTIC bubble check and its run on the low-power stepping; synthesis through global placement; equivalence of the placed netlist with the RTL; the early sign-off run; the floorplan check; the four-state reset check |
+| `make test` | the CI test: lock, design, testbench, coverage and mutants of the frozen RTL and of the patched copies of the fix revision, the low-power stepping and the 64-entry derivative; the fix's test on the frozen RTL; the short lockstep of both steppings and its broken memos; the BTIC bubble check and its run on the low-power stepping; the testbench on planted faults (`make bench-bad`); synthesis through global placement; equivalence of the placed netlist with the RTL; the early sign-off run; the floorplan check; the four-state reset check |
 | `make` | the whole layout, the 115 MHz ECO, the spare, fix and low-power revisions and the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC under `build/icache/`, `build/icache/eco/`, `build/icache/fix/` and `build/icache/lp/spare/`, and the README pictures |
 | `make signoff` | the layout, the views, the reports, the own checks (floorplan, clock skew, top metal, scan shift, four-state, views, spare flops, the fix's equivalence and patch search, the ECO timing, the low-power stepping's layout checks and equivalence, the lockstep, the derivative's gate, layout checks, equivalence and BTIC loop) and the sign-off command for six revisions in two batches of three, each failing if free memory or disk falls under 5 GB (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make reports` | timing by mode, corner, path group and port group, clock insertion delay, and the workload's power and static IR drop, for the base, clock-raise, fix, low-power and 64-entry revisions; the last two on sign-off's own extraction of their final layouts |
@@ -487,6 +487,7 @@ and the layout platform through `FLOW_HOME`.
 | `make b64` | the 64-entry derivative: the patched copy (`make b64-source`), its synthesis, the whole flow on its own outline (`make b64-layout`) and the spare stage (`flow/b64.mk`); `make b64-gate` is the timing gate after the tree (`make b64-gate-bad` shows it failing), `make equiv-b64-synth` and `make equiv-b64` prove it, `make check-b64-layout` runs the own layout checks on it (`make check-b64-floorplan-bad` and `make check-b64-spare-count-bad` show them failing on a moved pin and on one spare cluster more), `make check-b64-views` checks its views, `make b64-spare-handoff` writes *Spare flop connection of the 64-entry derivative*, and `signoff/icache-b64-drc-extra.toml` runs the extra DRC sets on it |
 | `make btic-loop` | a directed loop of 56 and 64 taken branches on the low-power and the derivative's RTL, with cycles and predicted branches per pass |
 | `make btic-bubble` | cycles in which a predicted taken branch waits at the port for its target, on the workload and on directed loops of 16-bit, 32-bit and mixed code, low-power and derivative RTL; the derivative must have none (`make btic-bubble-bad` shows the check failing on the low-power stepping) |
+| `make bench-bad` | each planted one-line fault of `tests/cases/bench/` on copies of the low-power and derivative RTL, whose testbench run must fail with the fault's message (the fault and its run in `scripts/bench_bad.mk`) |
 | `make model` | the two Murphi models of the refill protocol and the fetch pipeline, with the way memo (outside CI); `make model-bad` runs three broken memos |
 
 `tb/run.sh` runs the testbench in Verilator or in the four-state simulator.
@@ -519,7 +520,8 @@ netlist (`make check-b64-floorplan-bad` shows the floorplan check failing on a p
 to the wrong edge) and counts its spare flops against the plan's clusters (`make
 check-b64-spare-count-bad`). `make btic-bubble` counts the cycles in which a predicted
 branch waits at the port for its target and fails on the low-power stepping (`make
-btic-bubble-bad`). Each was seen to fail on a bad input. The SDC sets no
+btic-bubble-bad`). `make bench-bad` passes only when the testbench fails on each planted
+fault of `tests/cases/bench/` in both RTL copies. Each was seen to fail on a bad input. The SDC sets no
 clock-path slew limit, so no clock slew script is needed. Flat timing across a hierarchy
 does not apply, since the block is flat.
 
