@@ -36,7 +36,7 @@ include scripts/bench_bad.mk
 # of both steppings and the 64-entry derivative, side by side, the fix's test on the
 # frozen RTL, the short lockstep of the two steppings and its runs on broken memos, the
 # BTIC bubble check on the low-power and derivative RTL, the testbench on planted faults
-# (beside the function checks, since its builds run on one core each),
+# (beside the function checks),
 # the flow through global placement with its equivalence proof, the early sign-off run and
 # the floorplan check
 test:
