@@ -335,3 +335,21 @@ it is committed as written.
      - 0
      - 0 (main deck)
      - 0.708
+   * - 019 release 1.5 again, low-power stepping, testbench with the parity fall-through check
+     - as 018, layout rebuilt from an empty build folder
+     - sign-off, SIGNOFF PASS (record)
+     - +0.319 (sign-off, 8.696 ns)
+     - 0
+     - +0.081 (sign-off, fast)
+     - 0
+     - 0 (main deck)
+     - 0.637
+   * - 019 release 1.5 again, derivative, testbench with the parity fall-through check
+     - as 018, layout rebuilt from an empty build folder
+     - sign-off, SIGNOFF PASS (record)
+     - +0.506 (sign-off, 8.696 ns)
+     - 0
+     - +0.064 (sign-off, fast)
+     - 0
+     - 0 (main deck)
+     - 0.708

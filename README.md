@@ -47,6 +47,13 @@ two surviving mutants, and the function checks of the low-power stepping and the
 derivative ran again on it, and both passed the release bars (`--release`) on a clean
 checkout of a3b13c7; the four older revisions ran sign-off again on the pending rows of
 their latency goal (section Sign-off after the recorded run of run record 018).
+Commit 1eea8fb added a check to run 4 that a planted fault in the BTIC fall-through had
+shown missing: after the parity error of each entry sweep branch, the branch's next
+instruction must come next (`make bench-bad`, run record 019). `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 5c66ebd, from an empty build folder, gave
+the same figures, layouts and verdicts, and the low-power stepping and the derivative
+passed the release bars again on that checkout brought up to 415e0c0 (SIGNOFF PASS, 31
+passed, `record` 17 of 17).
 
 | revision | what it is | `make signoff --record` (7da90cd) | later runs |
 |---|---|---|---|
